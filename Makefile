@@ -8,6 +8,7 @@ include model/model.mk
 include tb/unit/unit.mk
 include flow/flow.mk
 include checks/checks.mk
+include flow/views.mk
 
 # FUNCTION
 test: model-test unit bench
@@ -26,7 +27,7 @@ coverage:
 # SIGN-OFF
 # The flow runs from synthesis to GDS, then signoff and the project's own checks. Every check runs even when an
 # earlier one fails, and the target fails if any did.
-signoff: gds
+signoff: gds views
 	@status=0; \
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) || status=1; \
 	$(MAKE) --no-print-directory xprop || status=1; \

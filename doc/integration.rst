@@ -3,66 +3,369 @@ Integration notes
 
 Fescue-RDP is delivered as one hard macro, ``fescue_rdp``, for the southwest
 corner of the SoC beside the RF front end and decimator. This note lists what
-the chip needs to know to place it, connect it and drive it.
+the chip needs to know to place it, connect it, clock it and time it.
 
-Placement and supplies
-----------------------
+**Every figure here is from the present database, not the final one.** It is
+the routed database of run eco-3 (``build/flow_run3/final.odb`` and
+``final.gds``, commit cb0f152), which sign-off run signoff-2 checked (the same
+file hashes), and the views built from it in run views-1 (``runs/views.rst``).
+That database is not signed off: setup misses by 2.9 ns at the slow corner
+inside the block and seven clock trunk nets are open (``README.rst``). The
+figures will be taken again from the final database.
 
-* The outline is rectangular at 1.5:1, wide east-west, and is fixed at RTL
-  freeze. The specification gives the derivation.
-* Signals use Metal1 to Metal5. TopMetal2 is free for the chip's grid.
-* The supply pins ``VDD`` and ``VSS`` are the block's vertical TopMetal1
-  straps. The chip joins them from its TopMetal2 grid by vias along their
-  length.
-* The static drop limit inside the block is 3% on each rail. The chip's own
-  drop comes on top of it.
+Hand-off views
+--------------
+
+``make views`` builds them from the flow's ``final.odb`` and ``final.gds``
+under ``$(FLOW_BUILD)/views`` (``build/flow/views`` by default);
+``make views VIEWS_ONLY=1 FLOW_BUILD=DIR`` takes a database folder as it
+stands, without the flow's stage rules. ``make views-check`` runs the own
+check of the views and ``make views-commit`` copies the LEF and the Liberty
+files to ``views/``, which sign-off's ``[[rebuilt]]`` compares with the built
+ones.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 64
+
+   * - file in ``$(FLOW_BUILD)/views``
+     - contents
+   * - ``fescue_rdp.gds``
+     - copy of the final, filled GDS
+   * - ``fescue_rdp.lef``
+     - abstract: outline, every pin with its layer and rectangle, antenna
+       areas of the pins, VDD and VSS on the TopMetal1 straps, obstructions
+       on Metal1 to Metal5 and TopMetal1 over the whole die less the pin
+       shapes; TopMetal2 free. Also in ``views/``
+   * - ``fescue_rdp_slow_1p08V_125C.lib``, ``..._typ_1p20V_25C.lib``,
+       ``..._fast_1p32V_m40C.lib``
+     - timing models, each from a session with that corner's libraries
+       alone, on the views' parasitics; also in ``views/``
+   * - ``fescue_rdp.v``, ``fescue_rdp_pg.v``
+     - final netlist without and with supply pins
+   * - ``fescue_rdp_slow_1p08V_125C.spef`` and the typ and fast ones
+     - parasitics as sign-off extracts them: the platform's rules, with
+       capacitance scaled by 1.12 at slow, 1.0 at typ, 0.88 at fast
+   * - ``fescue_rdp_func.sdc``, ``fescue_rdp_shift.sdc``
+     - the block's SDC of each mode
+   * - ``fescue_rdp_interface.sdc``
+     - port budgets and clocks the block was closed against, generated from
+       the functional SDC, with the block's mean clock arrivals
+   * - ``fescue_rdp_pins.txt``
+     - every pin with edge, layer, position and rectangle, read from the
+       database
+   * - ``fescue_rdp_scan_chains.txt``
+     - each chain's ports, length and clock
+
+The Liberty arcs leave out the SDC's clock uncertainty and its 5% on-chip
+variation derates: the chip applies its own to them. They were written from
+the functional SDC without ``set_driving_cell`` and ``set_load``, which
+``write_timing_model`` would count into every arc. The views check compares
+them with STA on the routed database to under 1 ps (``runs/views.rst``).
+
+Placement and orientation
+-------------------------
+
+* The outline is 2,237.28 x 1,500.66 um (3.357 mm2), fixed at RTL freeze
+  (the specification's floorplan section); the LEF's SIZE equals the GDS top
+  cell's box. Origin at the southwest corner, class BLOCK.
+* The block is drawn for orientation R0 (N). Its west edge carries
+  ``core_clk``, ``core_rst_n``, the sample port and the scan ports and is to
+  face the decimator and the clock generator beside the RF front end. Its
+  north edge carries ``ctrl_clk``, ``ctrl_rst_n``, the register port and the
+  transmit index port, towards the control bus and the modem mapper. Its
+  east edge carries the map stream, towards the detector. The south edge has
+  no pins and can face the chip's corner.
+* The eight SRAMs sit at the east end of the north and south edges
+  (``doc/images/routed.png``); they have no pins of their own at the block's
+  edge.
 
 Pins
 ----
 
 .. list-table::
    :header-rows: 1
-   :widths: 20 80
+   :widths: 12 12 14 62
 
    * - edge
-     - pins
-   * - west, southwest corner
-     - ``core_clk``, ``core_rst_n``, ``smp_*``, ``scan_*``
-   * - north, west part
-     - ``ctrl_clk``, ``ctrl_rst_n``, ``txp_*``, ``reg_*``
+     - layer
+     - pitch
+     - pins, position along the edge (um from its south or west end)
+   * - west
+     - Metal3
+     - 1.68 um
+     - 76 pins from 40.32 (``core_clk``) to 179.76: ``core_clk``,
+       ``core_rst_n``, ``smp_*``, ``scan_en``, ``scan_mode``, ``scan_in``,
+       ``scan_out``
+   * - north
+     - Metal2
+     - 2.40 um
+     - 128 pins from 40.32 (``ctrl_clk``) to 359.52: ``ctrl_clk``,
+       ``ctrl_rst_n``, ``reg_*``, ``txp_*``
    * - east
-     - ``map_*``
+     - Metal3
+     - 1.68 um
+     - 36 pins from 700.14 to 758.94: ``map_*``
+   * - south
+     - \-
+     - \-
+     - none
 
-The committed pin order file of the flow gives the exact order along each
-edge.
+Each pin is a 1.0 x 0.2 um rectangle at the die's edge. The exact positions
+are in ``fescue_rdp_pins.txt`` (read from the database, not from the flow's
+``pin_order.cfg``). Every signal port but ``scan_mode`` drives one cell of
+its own behind the pin: a buffer, or on 36 inputs a hold delay cell
+(``sg13g2_dlygate4sd3_1``). ``scan_mode``, which the functional SDC holds
+constant, reaches two ``sg13g2_nand2_2`` and two ``sg13g2_inv_2`` of the reset
+bypass. The LEF gives each pin's antenna gate or diffusion area from those
+cells, so the chip's antenna check sees the gates behind the edge.
 
-Clocks and resets
------------------
+Supplies and power grid
+-----------------------
 
-* ``core_clk`` comes from the clock generator beside the front end at 120 MHz.
-  Its insertion delay inside the block is at most 2.7 ns, to match the
-  decimator's launch flops, and its skew at most 0.6 ns.
-* ``ctrl_clk`` runs at 50 MHz, asynchronous to ``core_clk``.
-* ``core_rst_n`` and ``ctrl_rst_n`` may be asserted at any time, and each
-  domain can be reset alone. The interface note gives the outcome.
-* ``scan_en`` and ``scan_mode`` must be tied low in functional operation.
+* ``VDD`` and ``VSS`` are the block's vertical TopMetal1 straps: 29 VDD and
+  30 VSS straps, 2.2 um wide, alternating every 37.8 um (75.6 um between two
+  of the same net) from x = 22.58 um to 2,217.18 um, each from y = 11.12 um to
+  1,489.54 um. They are the LEF's supply pins.
+* The chip joins them from its horizontal TopMetal2 grid with TopVia2 arrays
+  where its stripes cross the straps. TopMetal2 is free over the whole
+  block; the block's TopMetal1 straps are the only TopMetal1 shapes, and the
+  LEF obstructs TopMetal1 between them.
+* The static drop limit inside the block is 3% on each rail; the chip's own
+  drop to the straps comes on top of it. Sign-off measured 0.114% (1.37 mV)
+  in signoff-2 (0.115% in signoff-1) with every strap as a source, so the
+  block uses about a twenty-sixth of its share. With the chip's real feed
+  points, only through the TopMetal2 crossings, the block's drop will be
+  somewhat higher; that was not analysed here.
+* Workload power 48.1 mW (signoff-2; 48.0 mW in signoff-1), of which the clock network is 18.7 mW, the SRAMs 0.22 mW and
+  leakage 0.02 mW.
 
-Sources of the streams
-----------------------
+Clocks
+------
 
-* The decimator must mark each frame's first sample with ``smp_sof`` and give
-  the frame number modulo 65,536 on ``smp_frame``.
-* The modem mapper must mark each frame's first index beat with ``txp_sof``
-  and give the same frame number on ``txp_frame``. Both numbers must come
-  from one frame counter of the SoC, so that the same transmitted frame has
-  the same number on both streams. A counter that restarts on one side alone
-  makes the block drop frames for want of index sets (``NO_INDEX``) or pair
-  them wrongly, and nothing in the block can tell.
-* The two streams may drift apart by up to 32,767 frames (4.2 s), for example
-  while the mapper is held by ``txp_ready`` during a long core reset. Beyond
-  that the pairing is lost. It should send beats at
-  full rate while ``txp_ready`` is high, because after a core reset or a
-  dropped frame the block discards whole frames of index sets until the
-  numbers match, and a slow mapper can then overflow the first frame.
-* The detector should keep ``map_tready`` high. A stall holds back the reuse
-  of a buffer region and can drop a later frame by overflow.
+The core clock's insertion from the ``core_clk`` pin to the registers, from
+the Liberty views of run views-1 (rise edge, no derate), and each clock's mean
+register arrival, to which the port budgets count:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 26 26 26
+
+   * - corner
+     - ``core_clk`` insertion min / max
+     - ``core_clk`` mean arrival
+     - ``ctrl_clk`` insertion min / max (mean)
+   * - slow_1p08V_125C
+     - 1.158 / 1.752 ns
+     - 1.538 ns
+     - 0.361 / 0.381 ns (0.370)
+   * - typ_1p20V_25C
+     - 0.734 / 1.154 ns
+     - 0.987 ns
+     - 0.233 / 0.246 ns (0.240)
+   * - fast_1p32V_m40C
+     - 0.507 / 0.824 ns
+     - 0.679 ns
+     - 0.162 / 0.172 ns (0.168)
+
+The minimum includes the SRAM clock pins, which the tree clocks ahead of the
+registers on purpose (specification, Memories). The own clock check gave
+1.818 ns insertion and 0.592 ns skew at slow on eco-3, against the caps of
+2.7 ns and 0.6 ns; sign-off's figure is 1.568 ns latency and 0.526 ns skew
+(signoff-2).
+
+* ``core_clk``, 120 MHz (8.33 ns), from the clock generator beside the front
+  end. The sample port has 40% of the period, 3.332 ns, counted from the
+  block's mean register clock arrival: a sample may reach the ``smp_*`` pins
+  up to 3.332 ns after the block's registers are clocked, and the block takes
+  the other 60% (constraints, "sample port"; specification, Clocks). The
+  chip's tree should therefore clock the decimator's launch flops at the
+  block's mean register arrival, the chip's latency to the ``core_clk`` pin
+  plus 1.538 ns at slow, 0.987 ns at typ and 0.679 ns at fast; the
+  decimator's clock-to-output, logic and wire to the pins must then fit in
+  3.332 ns less the chip's uncertainty. Balancing the tree only to the
+  ``core_clk`` pin clocks those flops about 1.5 ns early at slow: setup gains,
+  but the hold arcs of the sample port (up to 0.80 ns at slow and 0.41 ns at
+  fast after the clock at the pin) must then be met by the decimator's own
+  clock-to-output and wire. Give the chip's tree builder the Liberty's
+  insertion for the block's clock pin, or balance the decimator's leaves by
+  hand to the mean arrival.
+* With the model's arcs, the sample port's setup needs the data at the pin
+  2.58 ns (slow) before the clock edge at the ``core_clk`` pin, before
+  uncertainty and derates: from the mean arrival that leaves 8.33 - 2.58 -
+  1.54 = 4.21 ns, against the 3.332 ns budget.
+* ``ctrl_clk``, 50 MHz (20 ns), north edge, asynchronous to ``core_clk``;
+  the register port's budgets are 45% of its period each way. Its tree is
+  short (0.37 ns at slow).
+* In shift both clocks run at 40 ns (25 MHz) (``fescue_rdp_shift.sdc``).
+* The transmit and map streams have 50% of the core period each way, the
+  scan ports 50% of their clock's period; ``fescue_rdp_interface.sdc`` states
+  every budget, clock, uncertainty, drive (``sg13g2_buf_2``, clocks
+  ``sg13g2_buf_8``) and load (20 fF) the block was closed with.
+
+Port timing in the Liberty views
+--------------------------------
+
+Worst arc of each group, in ns against the clock at the block's pin, no
+uncertainty or derate; clock to output at 20 fF. A negative hold means the
+data may change before the clock edge.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 14 32 32
+
+   * - ports
+     - clock
+     - slow: setup / hold or clock to output
+     - fast: setup / hold or clock to output
+   * - ``smp_*``
+     - core
+     - 2.583 / 0.801
+     - 0.797 / 0.411
+   * - ``txp_*`` inputs
+     - core
+     - 2.127 / 0.843
+     - 0.693 / 0.412
+   * - ``txp_ready``
+     - core
+     - 2.552
+     - 1.048
+   * - ``map_tready``
+     - core
+     - 1.408 / 0.782
+     - 0.450 / 0.408
+   * - ``map_*`` outputs
+     - core
+     - 4.681
+     - 1.909
+   * - ``reg_*`` inputs
+     - ctrl
+     - 2.129 / -0.095
+     - 0.832 / -0.024
+   * - ``reg_ack``, ``reg_rdata``
+     - ctrl
+     - 1.052
+     - 0.445
+   * - ``scan_in[0:9]`` / ``[10]``
+     - core / ctrl
+     - 0.957 / 0.468; 0.825 / -0.626
+     - 0.216 / 0.291; 0.246 / -0.170
+   * - ``scan_out[0:9]`` / ``[10]``
+     - core / ctrl
+     - 3.566; 1.760
+     - 1.437; 0.678
+   * - ``scan_en``
+     - core; ctrl
+     - 5.688 / -1.086; 4.121 / -2.817
+     - 1.805 / -0.213; 1.432 / -0.926
+   * - ``scan_mode``
+     - core; ctrl
+     - 4.983 / -1.067; 3.852 / -0.128
+     - 1.612 / -0.154; 1.258 / -0.045
+   * - ``core_rst_n``, ``ctrl_rst_n``
+     - own clock
+     - recovery -0.918, 0.030
+     - recovery -0.473, -0.011
+
+``scan_en`` and ``scan_mode`` are held by case analysis in the functional
+SDC, so their arcs come from the same session with that case analysis taken
+off (``flow/views_lib.py``): ``scan_en`` reaches every scan flop and clock
+gate and needs 5.7 ns of setup at slow, which 25 MHz shift easily gives.
+
+Resets
+------
+
+* ``core_rst_n`` and ``ctrl_rst_n`` are active low, asserted
+  asynchronously and released through a two-stage synchronizer on their own
+  clock; ``scan_mode`` bypasses the synchronizers. Each can be asserted alone
+  at any time: ``core_rst_n`` returns every core register to reset and keeps
+  ``txp_ready`` and ``map_tvalid`` low, ``ctrl_rst_n`` holds ``reg_ack`` low
+  and ``reg_rdata`` at 0 while the core runs on. The interface note,
+  "Reset of one domain", gives the outcome, accesses in flight included.
+* The Liberty gives each reset a recovery (setup) arc against its own clock
+  at the synchronizer; the SDC makes the hold side false, since the release
+  is synchronized, so there is no removal arc. The chip should still release
+  each reset cleanly with respect to its clock, or leave it to the
+  synchronizer.
+
+Port rules the block relies on
+------------------------------
+
+The interface note defines them; the chip must keep to them:
+
+* ``smp_sof`` and ``smp_frame`` from the decimator, and ``txp_sof`` and
+  ``txp_frame`` from the modem mapper, numbered from one frame counter of
+  the SoC modulo 65,536 ("Samples", "Transmit points"). A counter that
+  restarts on one side alone makes the block drop or mispair frames, and
+  nothing in the block can tell. The streams may drift apart by up to
+  32,767 frames (4.2 s).
+* The sample port has no back-pressure; ``txp_valid`` / ``txp_ready`` is a
+  valid/ready stream and the mapper should send at full rate while
+  ``txp_ready`` is high.
+* The map stream is AXI4-Stream, with ``map_tuser`` on word 0 and
+  ``map_tlast`` on word 2,047 of each map ("Map output"); the detector should
+  keep ``map_tready`` high.
+* The register port is a four-phase handshake on ``ctrl_clk``; the request
+  fields must be stable from ``reg_req`` rising until ``reg_ack`` rises
+  ("Register port").
+* ``scan_en`` and ``scan_mode`` must be low in functional operation.
+
+Scan
+----
+
+Eleven chains, 9,060 flops, shifted with ``scan_en`` and ``scan_mode`` high
+and both clocks at 40 ns (25 MHz), each on the rising edge of its clock
+(``fescue_rdp_scan_chains.txt``, from the stitch stage of eco-3's flow):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 30 30
+
+   * - chains
+     - clock
+     - ports
+     - length
+   * - 0 to 9
+     - ``core_clk``
+     - ``scan_in[k]`` to ``scan_out[k]``
+     - 897 (chains 0 and 5) or 898 flops
+   * - 10
+     - ``ctrl_clk``
+     - ``scan_in[10]`` to ``scan_out[10]``
+     - 82 flops
+
+Every chain shifted on the final netlist of eco-3 (own scan shift check).
+The scan ports are on the west edge beside ``core_clk``.
+
+Keep-outs and routing layers
+----------------------------
+
+* The block routes its signals on Metal2 to Metal5 and its supply straps on
+  TopMetal1; Metal1 carries the cells' rails. The LEF obstructs Metal1 to
+  Metal5 and TopMetal1 over the whole die, less the pin shapes. The chip may
+  route over the block on TopMetal2 only, where its grid runs.
+* The pins lie on the die's edge, so the chip reaches them from outside on
+  their own layer; leave a routing channel along the west (76 pins, Metal3)
+  and north edges (128 pins, Metal2) and the east pin group. No width for it
+  was derived here.
+* The block needs no placement halo of its own: the flow's halos around the
+  SRAMs and the core margin of 10.08 um (x) and 11.34 um (y) lie inside the
+  outline.
+
+What was not checked at block level
+-----------------------------------
+
+* Flat timing with the chip: the block is timed by its Liberty views only,
+  which have no on-chip variation or uncertainty in them and cover the
+  block's ports, not paths inside it. Crosstalk from chip wires on TopMetal2
+  over the block was not analysed.
+* The chip's clock tree against the block's insertion, and the decimator's
+  launch against the 40% budget: only the block's side is closed.
+* Static drop with the chip's real feed points on TopMetal2 (sign-off fed
+  every strap), dynamic drop, and electromigration at the straps' vias.
+* Antennas on chip wires into the block's pins beyond the pins' gate areas
+  in the LEF; DRC and LVS of the block inside the chip.
+* The block itself is not signed off (setup at slow, hold at fast, slew and
+  capacitance misses, seven open clock trunk nets; ``signoff/pending``).
+* The views are those of eco-3: any later database needs ``make views`` and
+  ``make views-commit`` again.

@@ -56,3 +56,18 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched after placement; the RTL ties scan_out low and leaves scan_in unread"
+
+# HAND-OFF VIEWS
+# views/ holds the abstract and the Liberty views of the final database, which `make views-commit` copies from
+# `make views`; they must equal the ones built from the database signed off. A database built elsewhere:
+# signoff run ... -D views=FOLDER/views
+[vars]
+views = "build/flow/views"
+
+[[rebuilt]]
+committed = "views/fescue_rdp.lef"
+built = "$views/fescue_rdp.lef"
+
+[[rebuilt]]
+committed = "views/fescue_rdp_*.lib"
+built = "$views/fescue_rdp_*.lib"
