@@ -1,4 +1,4 @@
-.PHONY: xprop distance clock-tree scan-shift utilization
+.PHONY: xprop distance clock-tree scan-shift utilization cell-count
 
 # FOUR-STATE SIMULATION
 xprop: $(FLOW_RESULTS)/1_synth.odb
@@ -11,10 +11,18 @@ distance: $(DISTANCE_ODB)
 	DISTANCE_ODB=$(DISTANCE_ODB) openroad -no_init -no_splash -exit checks/regfile_distance.tcl
 
 # CLOCK INSERTION AND SKEW
+# At each corner on sign-off's parasitics: extracted here and scaled as sign-off scales them, or sign-off's own SPEF
+# files when CLOCK_SPEF_DIR names their folder (build/SIGNOFF_RUN/parasitics). CLOCK_INSERTION_LIMIT and
+# CLOCK_SKEW_LIMIT may tighten the specification's limits for a trial.
 CLOCK_ODB ?= $(FLOW_BUILD)/final.odb
+CLOCK_WORK ?= build/checks/clock_tree
+CLOCK_SPEF_DIR ?=
+CLOCK_INSERTION_LIMIT ?=
+CLOCK_SKEW_LIMIT ?=
 
 clock-tree: $(CLOCK_ODB)
-	CLOCK_ODB=$(abspath $(CLOCK_ODB)) CLOCK_WORK=build/checks/clock_tree \
+	CLOCK_ODB=$(abspath $(CLOCK_ODB)) CLOCK_WORK=$(CLOCK_WORK) CLOCK_SPEF_DIR=$(CLOCK_SPEF_DIR) \
+		CLOCK_INSERTION_LIMIT=$(CLOCK_INSERTION_LIMIT) CLOCK_SKEW_LIMIT=$(CLOCK_SKEW_LIMIT) \
 		openroad -no_init -no_splash -exit -threads $(FLOW_THREADS) checks/clock_tree.tcl
 
 # SCAN SHIFT
@@ -29,3 +37,13 @@ UTIL_ODB ?= $(FLOW_BUILD)/place.odb
 
 utilization: $(UTIL_ODB)
 	UTIL_ODB=$(UTIL_ODB) openroad -no_init -no_splash -exit checks/utilization.tcl
+
+# CELL COUNT
+# The synthesized netlist's cells as the specification's estimate counts them, without synthesis buffers, and the
+# floorplan database after the stage has removed them.
+CELL_NETLIST ?= $(FLOW_RESULTS)/1_2_yosys.v
+CELL_FLOORPLAN ?= $(FLOW_BUILD)/floorplan.odb
+CELL_FLOORPLAN_LOG ?= $(FLOW_LOGS)/floorplan.log
+
+cell-count:
+	python3 checks/cell_count.py $(CELL_NETLIST) --floorplan $(CELL_FLOORPLAN) --floorplan-log $(CELL_FLOORPLAN_LOG)

@@ -10,7 +10,8 @@ Exploring Low-Power OFDM-based Radar Processors using Approximate Computing*,
 section Methodology, in the exact fixed-point arithmetic given below.
 
 The block is one flat hard macro, ``fescue_rdp``, on IHP SG13G2 at 120 MHz. It
-holds about 32,000 standard cells and eight single-port 512x32 SRAMs
+holds about 49,000 standard cells as the flow maps them (section Size) and
+eight single-port 512x32 SRAMs
 (``RM_IHPSG13_1P_512x32_c2_bm_bist``) and sits in the southwest corner of the
 SoC beside the RF front end and decimator. What is seen at its ports and
 registers is defined in the Fescue-RDP interface note.
@@ -378,6 +379,65 @@ seen the core's real acknowledge low, which happens once the core sees the
 request low. The request fields and the core's read data
 register have no reset and load only when an access starts. The outcome of a
 reset of either domain in mid-access is given in the interface note.
+
+Size
+----
+
+We planned the block at about 32,000 standard cells. We count the flow's
+synthesized netlist of the frozen RTL (run signoff-1) with ``make
+cell-count`` (``checks/cell_count.py``) as that estimate counts: standard
+cells without the buffers that synthesis adds. Every ``sg13g2_buf_*`` in the
+netlist is a synthesis buffer, since the RTL instantiates no buffer, and the
+floorplan stage removes all 3,921 of them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 52 24 24
+
+   * - cells
+     - synthesized
+     - after the floorplan stage
+   * - logic gates and inverters
+     - 40,168
+     - 40,168
+   * - flops
+     - 9,060
+     - 9,060
+   * - clock gates
+     - 186
+     - 186
+   * - tie cells
+     - 32
+     - 8,200
+   * - standard cells without buffers
+     - 49,446
+     - 57,614
+   * - buffers
+     - 3,921
+     - 0
+   * - SRAMs
+     - 8
+     - 8
+
+At two lanes the block has 49,446 standard cells, 55% over the estimate. The
+design is neither padded nor cut, because the difference lies in the
+mapping. The estimate was met by plain Yosys with its default ABC script
+(31,933 cells in run synth-1, before the timing changes of commit 42560c3). A
+script of that kind (``synth -flatten``, ``dfflibmap`` and ``abc -D 8330``
+against the slow Liberty) maps the frozen RTL to 35,909 cells without buffers:
+26,755 logic cells, 8,968 flops and the 186 clock gates. The flow's synthesis
+keeps the hierarchy and maps with the ORFS area script (``ABC_AREA = 1``),
+which gives 1.5 times the logic cells for the same logic, mostly two-input
+NAND gates and inverters where the plain mapping uses AND-OR-invert cells and
+muxes. The floorplan stage then gives every tied pin a tie cell of its own,
+7,237 on the reset pins of flops without a reset and 888 on SRAM inputs, most
+of them the unused BIST port, which brings the block to 57,614 standard cells
+before placement. Scan replacement changes no count.
+
+We therefore plan the block at about 49,000 standard cells as the flow maps
+it, and about 57,600 with the floorplan stage's tie cells. The outline does
+not change, because it was set at the RTL freeze from the cell area of the
+scanned netlist (1.00 mm2, against the estimate's 0.95 mm2).
 
 Floorplan
 ---------
