@@ -505,27 +505,42 @@ The trial placement runs before the freeze used a core of 2,189.76 x
   or 990 um without the register rows. Its centre holds the register file,
   with lane 0 to its west and lane 1 to its east.
 * The 128 operand registers of both lanes are scan flops of 63.5 um2, 8,128
-  um2 in all, which a 90 x 90 um square cannot hold. They sit in one
-  rectangle of 100.8 x 90.72 um (9,145 um2) at the centre of the band, whose
-  corners lie 95.8 um from the centre, so no operand register lies more than
-  100 um from it.
-* The register file flops are fenced within 480 um Manhattan of the same
-  centre, in five rectangles inside the diamond: a centre tier 240 um high
-  and two tiers of 120 um above and below it, each as wide as the diamond
-  allows at its outer edge, about 0.31 mm2 in all. Whole entries go to each
-  rectangle in proportion to its area (32 to the centre tier, 11 and 5 to
-  each side). Every register file flop therefore lies within 580 um of every
-  operand register, 20 um inside the 600 um limit. The fence is made of
-  rectangles because the placer keeps a region's cells only within its
-  bounding box, and a staircase fence was packed to 85% in one half.
-* Bank register rows sit against each macro's pin edge. The crossbar runs
-  between the lanes and the two rows, and the map stream sits at the east
-  end of the band beside the ``map_`` pins.
+  um2 in all. They sit alone in one rectangle of 111.36 x 98.28 um
+  (10,944 um2) at the centre of the band, whose corners lie 104.8 um from the
+  centre.
+* The selects in front of them, each lane's class select and bank OR and the
+  crossbar's choice of the returning bank (1,620 cells, 14,813 um2), sit in a
+  box of 66.24 x 173.88 um on each side of the operand registers, lane 0 to
+  the west and lane 1 to the east. The class words and the banks' read data
+  are then the only nets that come in from outside.
+* The register file flops are fenced within 493 um Manhattan of the same
+  centre. Each of the four classes takes one quadrant, class 0 to 3 in the
+  northwest, northeast, southwest and southeast. A quadrant is cut into
+  rectangles inside the diamond: a box beside the select box, 173.88 um high
+  across the centre line, and bands of 16 rows above it, each as wide as the
+  diamond allows at its outer edge down to 100 um, about 92,400 um2 a
+  quadrant. The placer
+  keeps a region's cells only within its bounding box, which is why the
+  fence is made of rectangles. Within a quadrant, the bits of the class's 16
+  entries go to the rectangles in proportion to their area, each bit with
+  its 16:1 read select and its write data select, so those nets stay inside
+  one rectangle and only the class word crosses to the centre. The class's
+  select and route registers and its entries' clock gates sit in the first
+  band. Every register file flop therefore lies within 493 + 104.8 =
+  597.8 um of every operand register, inside the 600 um limit.
+* Each lane's datapath sits in a rectangle of 330.24 x 690.48 um beside the
+  widest part of the fence, lane 0 to the west and lane 1 to the east.
+* Each bank's registers sit in a strip of six rows beside its pin edge, just
+  outside the 20 um halo, so the data outputs drive short wires. The rest of
+  the crossbar runs between the lanes and the two rows, and the map stream
+  sits at the east end of the band beside the ``map_`` pins.
 
 The power grid uses Metal1 rails, Metal5 horizontal straps, also across the
 banks to reach their Metal4 supply pins, and TopMetal1 vertical straps, which
 are the block's supply pins for the chip's TopMetal2 grid. Signals are routed
-on Metal2 to Metal5. The static drop limit is 3% on each rail.
+on Metal2 to Metal5 and clock nets on Metal4 and Metal5, whose lower
+resistance keeps the tree's delay predictable. The static drop limit is 3% on
+each rail.
 
 Clock tree
 ----------

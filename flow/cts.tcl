@@ -17,7 +17,7 @@ report_cts
 # The tree is legalized before it is balanced. Legalizing it afterwards moved buffers in the register file by up
 # to 120 um and made its gated registers 0.3 ns later than measured.
 detailed_placement
-source $platform_dir/setRC.tcl
+estimate_rc
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 

@@ -25,9 +25,8 @@ foreach inst [$block getInsts] {
 }
 
 # REPAIR
-# Every port that switches gets a buffer of its own, as sign-off requires. The clock tree is held while the round
-# repairs. repair_design counts an antenna diode as fanout, so it buffered clock nets with eight sinks and a diode,
-# and the rerouted trunk nets came back open.
+# The clock tree is held while the round repairs. repair_design counts an antenna diode as fanout, so it buffered
+# clock nets with eight sinks and a diode.
 # Repair works to the Liberty limits alone. Buffering every net above half the slew limit changed 1,287 cells in
 # the register file, and detailed routing was still at 1,416 violations after five rounds.
 set held {}
@@ -47,7 +46,6 @@ foreach net [$block getNets] {
 puts "eco: [llength $held] clock nets and clock buffers held"
 remove_fillers
 global_route -start_incremental
-buffer_ports -inputs -outputs
 repair_design
 repair_timing -setup -skip_last_gasp -max_passes 10 -sequence sizeup,swap,buffer
 repair_timing -hold -hold_margin $hold_margin
@@ -87,6 +85,16 @@ foreach inst $changed {
     }
   }
 }
+# The router reroutes neighbours of the changed nets too, and it left seven clock trunk nets open where it took up
+# their wires without a guide to route them again. The trunk nets therefore lose their wires with the changed ones
+# and come back whole, from new guides.
+if {[llength $changed]} {
+  foreach net [$block getNets] {
+    if {[$net getNonDefaultRule] eq "NULL" || [$net getWire] eq "NULL"} continue
+    odb::dbWire_destroy [$net getWire]
+    incr torn
+  }
+}
 puts "eco: [llength $changed] cells changed, $torn wires removed"
 global_route -end_incremental
 
@@ -118,7 +126,7 @@ define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 adjust_rc -cc_factor 1.12 -gndc_factor 1.12
 write_spef $flow_build/final.slow.spef
-adjust_rc -cc_factor [expr {0.88 / 1.12}] -gndc_factor [expr {0.88 / 1.12}]
+adjust_rc -cc_factor 0.88 -gndc_factor 0.88
 write_spef $flow_build/final.fast.spef
 foreach corner [dict keys $corner_libs] { read_spef -corner $corner $flow_build/final.$corner.spef }
 set file [open $report a]

@@ -7,5 +7,5 @@ define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 adjust_rc -cc_factor 1.12 -gndc_factor 1.12
 write_spef $::env(EXTRACT_SPEF).slow.spef
-adjust_rc -cc_factor [expr {0.88 / 1.12}] -gndc_factor [expr {0.88 / 1.12}]
+adjust_rc -cc_factor 0.88 -gndc_factor 0.88
 write_spef $::env(EXTRACT_SPEF).fast.spef

@@ -93,111 +93,332 @@ foreach term [$block getBTerms] {
 }
 
 # REGIONS
-# The placer keeps a region's cells only within its bounding box, and the legaliser then packs those outside the
-# region's own boxes into its nearest rows. A staircase fence left the register file at 85% in its south half and
-# empty in its north half. The fence is therefore cut into rectangles, one region each: a centre tier about the
-# centre of the band and two tiers above and below it, each as wide as the diamond of regfile_fence_radius allows at
-# its outer edge. Whole register file entries go to each rectangle in proportion to its area. The operand region is
-# one rectangle at the centre, which the centre tier leaves out.
+# The register file sits in a fence about the centre of the band, with the operand registers at its centre. Its four
+# classes take a quadrant each, and within a quadrant every bit of the class's sixteen entries stays together, so
+# each 16:1 read select and each write data net is local and only the class word crosses to the centre. The placer
+# keeps a region's cells within its bounding box alone, so a quadrant is cut into rectangles, one region each: a box
+# beside the lanes' select boxes, then bands of sixteen rows, each as wide as the diamond of regfile_fence_radius allows
+# at its outer edge, down to band_min_width. Bits go to the boxes in proportion to their area.
 set site_width 0.48
 set row_height 3.78
-set fence_tier_height 120.0
+set band_height [expr {16 * $row_height}]
+# The placer's rebuffering fails on a box narrower than this (RSZ-2008, wire step options empty).
+set band_min_width 100.0
 set band_y0 [expr {$core_y0 + $sram_height}]
 set band_y1 [expr {$core_y1 - $sram_height}]
 set centre_x [expr {$core_x0 + round((($row_x0 + $core_x1) / 2.0 - $core_x0) / $site_width) * $site_width}]
 set centre_y [expr {$core_y0 + round((($band_y0 + $band_y1) / 2.0 - $core_y0) / $row_height) * $row_height}]
+odb::dbStringProperty_create $block band_centre [list $centre_x $centre_y]
+proc sites {microns} { return [expr {floor($microns / $::site_width + 1e-6) * $::site_width}] }
 
 if {$operand_half_width + $operand_half_height > $operand_radius} { error "operand rectangle reaches beyond $operand_radius um" }
-set operand_x0 [expr {$centre_x - $operand_half_width}]
-set operand_x1 [expr {$centre_x + $operand_half_width}]
-set operand_y0 [expr {$centre_y - $operand_half_height}]
-set operand_y1 [expr {$centre_y + $operand_half_height}]
-
-# Each row joins the tier that its farthest edge from the centre falls in, north and south apart from the centre tier.
-set tiers [dict create]
-set rows [expr {round($core_height / $row_height)}]
-for {set row 0} {$row < $rows} {incr row} {
-  set y0 [expr {$core_y0 + $row * $row_height}]
-  set y1 [expr {$y0 + $row_height}]
-  set reach [expr {max(abs($y0 - $centre_y), abs($y1 - $centre_y))}]
-  set tier [expr {int(ceil($reach / $fence_tier_height - 1e-6))}]
-  set half_width [expr {floor(($regfile_fence_radius - $tier * $fence_tier_height) / $region_step + 1e-6) * $region_step}]
-  if {$half_width <= 0} continue
-  set name [expr {$tier == 1 ? "regfile_fence" : ($y0 < $centre_y ? "regfile_fence_s$tier" : "regfile_fence_n$tier")}]
-  if {[dict exists $tiers $name]} {
-    lassign [dict get $tiers $name] width low high
-    dict set tiers $name [list $width [expr {min($low, $y0)}] [expr {max($high, $y1)}]]
-  } else {
-    dict set tiers $name [list $half_width $y0 $y1]
-  }
-}
-
+if {$regfile_fence_radius + $operand_radius > $regfile_distance} { error "fence and operand region exceed $regfile_distance um" }
 set operand_region [odb::dbRegion_create $block operand_region]
 $operand_region setRegionType EXCLUSIVE
-odb::dbBox_create $operand_region [dbu $operand_x0] [dbu $operand_y0] [dbu $operand_x1] [dbu $operand_y1]
+odb::dbBox_create $operand_region [dbu [expr {$centre_x - $operand_half_width}]] [dbu [expr {$centre_y - $operand_half_height}]] \
+  [dbu [expr {$centre_x + $operand_half_width}]] [dbu [expr {$centre_y + $operand_half_height}]]
 
-set fence_groups {}
-set fence_areas {}
-dict for {name tier} $tiers {
-  lassign $tier half_width y0 y1
-  set x0 [expr {$centre_x - $half_width}]
-  set x1 [expr {$centre_x + $half_width}]
-  set region [odb::dbRegion_create $block $name]
-  $region setRegionType INCLUSIVE
-  if {$name eq "regfile_fence"} {
-    odb::dbBox_create $region [dbu $x0] [dbu $y0] [dbu $x1] [dbu $operand_y0]
-    odb::dbBox_create $region [dbu $x0] [dbu $operand_y0] [dbu $operand_x0] [dbu $operand_y1]
-    odb::dbBox_create $region [dbu $operand_x1] [dbu $operand_y0] [dbu $x1] [dbu $operand_y1]
-    odb::dbBox_create $region [dbu $x0] [dbu $operand_y1] [dbu $x1] [dbu $y1]
-  } else {
-    odb::dbBox_create $region [dbu $x0] [dbu $y0] [dbu $x1] [dbu $y1]
-  }
-  lappend fence_groups [odb::dbGroup_create $region ${name}_group]
-  set area 0.0
-  foreach box [$region getBoundaries] {
-    set area [expr {$area + [$box getDX] * double([$box getDY]) / $dbu / $dbu}]
-  }
-  lappend fence_areas $area
+# Boxes of one quadrant as {x_near x_far y_near y_far}, offsets from the centre.
+set select_x_far [expr {$operand_half_width + $select_width}]
+set quadrant_boxes [list [list $select_x_far [sites [expr {$regfile_fence_radius - $select_half_height}]] 0.0 $select_half_height]]
+for {set y $select_half_height} {$regfile_fence_radius - $y - $band_height >= $band_min_width} {set y [expr {$y + $band_height}]} {
+  set y_far [expr {$y + $band_height}]
+  lappend quadrant_boxes [list 0.0 [sites [expr {$regfile_fence_radius - $y_far}]] $y $y_far]
+}
+set box_areas [lmap box $quadrant_boxes {lassign $box x0 x1 y0 y1; expr {($x1 - $x0) * ($y1 - $y0)}}]
+set quadrant_area [tcl::mathop::+ {*}$box_areas]
+
+# Bits of each box, by area.
+set box_bits {}
+set first 0
+set covered 0.0
+foreach area $box_areas {
+  set covered [expr {$covered + $area}]
+  set last [expr {round(32 * $covered / $quadrant_area) - 1}]
+  lappend box_bits [list $first $last]
+  set first [expr {$last + 1}]
 }
 
-set operand_group [odb::dbGroup_create $operand_region operand_group]
-set operands [operand_flops $block]
-foreach inst $operands { $operand_group addInst $inst }
-puts [format "operand region: centre (%.2f, %.2f), %.0f um2 for %d registers" \
-  $centre_x $centre_y [expr {4 * $operand_half_width * $operand_half_height}] [llength $operands]]
+# Class of an address, as the register file's class_of: the parities of bits 4:0 and of bit 5 with bits 4:1.
+proc class_of {address} {
+  set low 0
+  set middle 0
+  for {set bit 0} {$bit < 5} {incr bit} { set low [expr {$low ^ (($address >> $bit) & 1)}] }
+  for {set bit 1} {$bit < 5} {incr bit} { set middle [expr {$middle ^ (($address >> $bit) & 1)}] }
+  return [expr {($low << 1) | ((($address >> 5) & 1) ^ $middle)}]
+}
 
-# Storage flops by entry, each with the tie cell that holds its reset pin high, so the placer keeps the tie beside it.
-# The register file's control flops (write selects, class writers) join the centre tier.
-set entries [dict create]
-set control {}
-foreach inst [regfile_flops $block] {
+# Classes 0 to 3 take the northwest, northeast, southwest and southeast quadrants.
+set class_groups [dict create]
+foreach class {0 1 2 3} sign_x {-1 1 -1 1} sign_y {1 1 -1 -1} {
+  foreach box $quadrant_boxes bits $box_bits index [lrange {0 1 2 3 4 5 6 7 8 9 10 11} 0 [expr {[llength $quadrant_boxes] - 1}]] {
+    lassign $box x_near x_far y_near y_far
+    set xs [lsort -real [list [expr {$centre_x + $sign_x * $x_near}] [expr {$centre_x + $sign_x * $x_far}]]]
+    set ys [lsort -real [list [expr {$centre_y + $sign_y * $y_near}] [expr {$centre_y + $sign_y * $y_far}]]]
+    set region [odb::dbRegion_create $block regfile_c${class}_b$index]
+    $region setRegionType INCLUSIVE
+    odb::dbBox_create $region [dbu [lindex $xs 0]] [dbu [lindex $ys 0]] [dbu [lindex $xs 1]] [dbu [lindex $ys 1]]
+    dict set class_groups $class $index [list [odb::dbGroup_create $region regfile_c${class}_b${index}_group] {*}$bits]
+  }
+}
+puts [format "register file fence: %d boxes a quadrant, %.0f um2 a quadrant, bits by box %s" \
+  [llength $quadrant_boxes] $quadrant_area $box_bits]
+
+# Each flop goes with the tie cell that holds its reset pin high, so the placer keeps the tie beside it.
+proc with_tie {inst} {
   set cells [list $inst]
-  foreach term [[[$inst findITerm RESET_B] getNet] getITerms] {
+  set reset [$inst findITerm RESET_B]
+  if {$reset eq "NULL" || [$reset getNet] eq "NULL"} { return $cells }
+  foreach term [[$reset getNet] getITerms] {
     set driver [$term getInst]
     if {[$term isOutputSignal] && [[$driver getMaster] getName] eq "sg13g2_tiehi"} { lappend cells $driver }
   }
-  if {[regexp {g_entry\\?\[(\d+)\\?\]} [$inst getName] -> entry]} {
-    dict lappend entries $entry {*}$cells
+  return $cells
+}
+
+proc box_group {class bit} {
+  foreach {index entry} [dict get $::class_groups $class] {
+    lassign $entry group first last
+    if {$bit >= $first && $bit <= $last} { return $group }
+  }
+  error "bit $bit of class $class has no box"
+}
+
+# Storage flops go to the box of their class and bit. Control flops (selects, routes and the clash monitors) and the
+# entries' clock gates join the first band of the class that they serve.
+set placed 0
+foreach inst [regfile_flops $block] {
+  set name [string map {\\ {}} [$inst getName]]
+  if {[regexp {g_entry\[(\d+)\]\.entry_q\[(\d+)\]} $name -> entry bit]} {
+    set group [box_group [class_of $entry] $bit]
+  } elseif {[regexp {read_select\[(\d+)\]} $name -> index]} {
+    set group [lindex [dict get $class_groups [expr {$index / 16}] 1] 0]
+  } elseif {[regexp {write_select\[(\d+)\]} $name -> index]} {
+    set group [lindex [dict get $class_groups [expr {$index / 4}] 1] 0]
+  } elseif {[regexp {(read|write)_route\[(\d+)\]} $name -> kind index]} {
+    set group [lindex [dict get $class_groups [expr {$index % 4}] 1] 0]
+  } elseif {[regexp {g_clash\[(\d+)\]} $name -> class]} {
+    set group [lindex [dict get $class_groups $class 1] 0]
   } else {
-    lappend control {*}$cells
+    error "register file flop $name has no class"
+  }
+  foreach cell [with_tie $inst] { $group addInst $cell }
+  incr placed
+}
+# The write data select in front of each storage flop and the read select behind it join the flop's box, so only
+# the class word and the write data cross the fence. The address decode in front of each select register joins the
+# register in its class's first band.
+proc cone {inst direction} {
+  set found {}
+  set terms [lmap term [$inst getITerms] {
+    if {$direction eq "in" ? ![$term isInputSignal] : ![$term isOutputSignal]} continue
+    set term
+  }]
+  set nets [lmap term $terms {$term getNet}]
+  set seen [dict create]
+  while {[llength $nets]} {
+    set net [lindex $nets end]
+    set nets [lrange $nets 0 end-1]
+    if {$net eq "NULL" || [$net isSpecial]} continue
+    foreach term [$net getITerms] {
+      if {$direction eq "in" ? ![$term isOutputSignal] : ![$term isInputSignal]} continue
+      set cell [$term getInst]
+      set name [$cell getName]
+      if {[dict exists $seen $name] || [is_flop $cell] || ![string match u_regfile/* $name]} continue
+      if {[regexp {u_gate|tie} $name] || [[$cell getMaster] getName] in {sg13g2_tiehi sg13g2_tielo}} continue
+      dict set seen $name 1
+      lappend found $cell
+      foreach next [$cell getITerms] {
+        if {$direction eq "in" ? [$next isInputSignal] : [$next isOutputSignal]} { lappend nets [$next getNet] }
+      }
+    }
+  }
+  return $found
+}
+
+set cone_cells 0
+foreach group_entry [dict values $class_groups] {
+  foreach {index entry} $group_entry {
+    set group [lindex $entry 0]
+    set members [$group getInsts]
+    foreach inst $members {
+      if {[string match *entry_q* [$inst getName]]} {
+        set cells [concat [cone $inst in] [cone $inst out]]
+      } elseif {[regexp {(read|write)_(select|route)} [$inst getName]]} {
+        set cells [cone $inst in]
+      } else {
+        continue
+      }
+      foreach cell $cells {
+        if {[$cell getGroup] ne "NULL"} continue
+        $group addInst $cell
+        incr cone_cells
+      }
+    }
   }
 }
-foreach group $fence_groups {
-  if {[[$group getRegion] getName] eq "regfile_fence"} { foreach inst $control { $group addInst $inst } }
+puts "register file: $cone_cells select and decode cells with their registers"
+
+set gates 0
+foreach inst [$block getInsts] {
+  set name [string map {\\ {}} [$inst getName]]
+  if {[regexp {u_regfile/g_entry\[(\d+)\]\.u_gate/} $name -> entry]} {
+    [lindex [dict get $class_groups [class_of $entry] 1] 0] addInst $inst
+    incr gates
+  }
 }
-set entry_list [lsort -integer [dict keys $entries]]
-set total_area [tcl::mathop::+ {*}$fence_areas]
-set first 0
-foreach group $fence_groups area $fence_areas {
-  set share [expr {$group eq [lindex $fence_groups end] ? [llength $entry_list] - $first :
-    round([llength $entry_list] * $area / $total_area)}]
+puts "register file: $placed flops and $gates clock gate cells in the fence"
+
+# Each bank's registers sit in a strip of rows beside its pin face, just outside the halo, so the macro's data
+# outputs drive short wires into their capture registers.
+set bank_rows 6
+foreach inst $banks index {0 1 2 3 4 5 6 7} {
+  lassign [list [expr {[[$inst getBBox] xMin] / double($dbu)}] [expr {[[$inst getBBox] xMax] / double($dbu)}]] x0 x1
+  if {$index < 4} {
+    set y0 [expr {$core_y0 + ceil(($sram_height + $sram_halo_pins) / $row_height - 1e-6) * $row_height}]
+    set y1 [expr {$y0 + $bank_rows * $row_height}]
+  } else {
+    set y1 [expr {$core_y0 + floor(($core_height - $sram_height - $sram_halo_pins) / $row_height + 1e-6) * $row_height}]
+    set y0 [expr {$y1 - $bank_rows * $row_height}]
+  }
+  set path [lindex [split [string map {\\ {}} [$inst getName]] /] 0]
+  set region [odb::dbRegion_create $block bank${index}_registers]
+  $region setRegionType INCLUSIVE
+  odb::dbBox_create $region [dbu $x0] [dbu $y0] [dbu $x1] [dbu $y1]
+  set group [odb::dbGroup_create $region bank${index}_registers_group]
   set cells 0
-  foreach entry [lrange $entry_list $first [expr {$first + $share - 1}]] {
-    foreach inst [dict get $entries $entry] { $group addInst $inst; incr cells }
+  foreach cell [$block getInsts] {
+    if {![is_flop $cell] || ![inside_path $cell $path]} continue
+    foreach member [with_tie $cell] { $group addInst $member; incr cells }
   }
-  puts [format "%s: %.0f um2, entries %d to %d, %d cells" [[$group getRegion] getName] $area $first \
-    [expr {$first + $share - 1}] $cells]
-  incr first $share
+  puts [format "bank B%d registers: %d cells in %.0f x %.2f um" $index $cells [expr {$x1 - $x0}] [expr {$y1 - $y0}]]
 }
+
+# The operand registers sit alone at the centre. Their selects, each lane's class select and bank OR with the
+# crossbar's select of the bank that returns, sit in a box beside them, the low half of the word to the west and the
+# high half to the east, so the class words and the banks' read data are the only nets that come in from outside, and
+# each of them reaches one box. Left free, the crossbar's select gathered across the fence, north and south, in four
+# long hops. Split by lane, every class word and bank bit crossed the centre to reach both boxes, and global route
+# overflowed there.
+set operand_group [odb::dbGroup_create $operand_region operand_group]
+set select_groups {}
+foreach sign_x {-1 1} side {west east} {
+  set xs [lsort -real [list [expr {$centre_x + $sign_x * $operand_half_width}] [expr {$centre_x + $sign_x * $select_x_far}]]]
+  set region [odb::dbRegion_create $block select_$side]
+  $region setRegionType INCLUSIVE
+  odb::dbBox_create $region [dbu [lindex $xs 0]] [dbu [expr {$centre_y - $select_half_height}]] \
+    [dbu [lindex $xs 1]] [dbu [expr {$centre_y + $select_half_height}]]
+  lappend select_groups [odb::dbGroup_create $region select_${side}_group]
+}
+set operands [operand_flops $block]
+set lanes [module_paths rdp_lane]
+set selects [dict create]
+foreach inst $operands {
+  $operand_group addInst $inst
+  set lane [lindex [split [string map {\\ {}} [$inst getName]] /] 0]
+  regexp {operand_[ab]\\?\[(\d+)\\?\]} [$inst getName] -> bit
+  set group [lindex $select_groups [expr {$bit < 16 ? 0 : 1}]]
+  set nets [list [[$inst findITerm D] getNet]]
+  while {[llength $nets]} {
+    set net [lindex $nets end]
+    set nets [lrange $nets 0 end-1]
+    if {$net eq "NULL"} continue
+    foreach term [$net getITerms] {
+      set driver [$term getInst]
+      if {![$term isOutputSignal] || [is_flop $driver] || [dict exists $selects [$driver getName]]} continue
+      if {![inside_path $driver $lane] && ![string match u_bank_xbar/* [$driver getName]]} continue
+      dict set selects [$driver getName] [list $driver $group]
+      foreach input [$driver getITerms] { if {[$input isInputSignal]} { lappend nets [$input getNet] } }
+    }
+  }
+}
+set select_area 0.0
+dict for {name entry} $selects {
+  lassign $entry inst group
+  $group addInst $inst
+  set master [$inst getMaster]
+  set select_area [expr {$select_area + [$master getWidth] * double([$master getHeight]) / $dbu / $dbu}]
+}
+puts [format "operand region: centre (%.2f, %.2f), %.0f um2 for %d registers; %d select cells of %.0f um2 in %.0f um2" \
+  $centre_x $centre_y [expr {4 * $operand_half_width * $operand_half_height}] [llength $operands] [dict size $selects] \
+  $select_area [expr {4 * $select_width * $select_half_height}]]
+
+# The crossbar's select of the bank that returns to the map stream sits beside the map pins, east of lane 1, so that
+# each bank's read data crosses to it in one buffered wire. Left free, it zigzagged between the bank rows.
+set lane_x_near [sites [expr {$regfile_fence_radius - $select_half_height + $lane_gap}]]
+set map_y0 [expr {$core_y0 + floor((700.14 - 120.0 - $core_y0) / $row_height) * $row_height}]
+if {$centre_x + $lane_x_near + $lane_width > $core_x1 - $map_width} { error "lane 1 overlaps the map return region" }
+set map_region [odb::dbRegion_create $block map_return]
+$map_region setRegionType INCLUSIVE
+odb::dbBox_create $map_region [dbu [expr {$core_x1 - $map_width}]] [dbu $map_y0] [dbu $core_x1] \
+  [dbu [expr {$map_y0 + 64 * $row_height}]]
+set map_group [odb::dbGroup_create $map_region map_return_group]
+set map_cells [dict create]
+foreach inst [$block getInsts] {
+  if {![is_flop $inst] || ![string match u_map_stream/* [$inst getName]]} continue
+  set nets [lmap term [$inst getITerms] {expr {[$term isInputSignal] ? [$term getNet] : [continue]}}]
+  while {[llength $nets]} {
+    set net [lindex $nets end]
+    set nets [lrange $nets 0 end-1]
+    if {$net eq "NULL" || [$net isSpecial]} continue
+    foreach term [$net getITerms] {
+      set driver [$term getInst]
+      if {![$term isOutputSignal] || [is_flop $driver] || [dict exists $map_cells [$driver getName]]} continue
+      if {![string match u_bank_xbar/* [$driver getName]] && ![string match u_map_stream/* [$driver getName]]} continue
+      if {[$driver getGroup] ne "NULL"} continue
+      dict set map_cells [$driver getName] $driver
+      foreach input [$driver getITerms] { if {[$input isInputSignal]} { lappend nets [$input getNet] } }
+    }
+  }
+}
+set crossbar_cells 0
+dict for {name inst} $map_cells {
+  if {![string match u_bank_xbar/* $name]} continue
+  $map_group addInst $inst
+  incr crossbar_cells
+}
+puts "map return: $crossbar_cells crossbar cells beside the map pins"
+
+# Each lane keeps its datapath in a rectangle beside the widest part of the fence, lane 0 to the west and lane 1 to
+# the east, so that only the operand and result words cross the register file.
+set lane_x_near [sites [expr {$regfile_fence_radius - $select_half_height + $lane_gap}]]
+foreach lane [module_paths rdp_lane] sign_x {-1 1} {
+  set xs [lsort -real [list [expr {$centre_x + $sign_x * $lane_x_near}] [expr {$centre_x + $sign_x * ($lane_x_near + $lane_width)}]]]
+  set name [string map {[ "" ] "" . _} $lane]
+  set region [odb::dbRegion_create $block ${name}_region]
+  $region setRegionType INCLUSIVE
+  odb::dbBox_create $region [dbu [lindex $xs 0]] [dbu [expr {$centre_y - $lane_half_height}]] \
+    [dbu [lindex $xs 1]] [dbu [expr {$centre_y + $lane_half_height}]]
+  set group [odb::dbGroup_create $region ${name}_group]
+  set cells 0
+  set area 0.0
+  foreach inst [$block getInsts] {
+    if {[$inst getGroup] ne "NULL" || ![inside_path $inst $lane]} continue
+    $group addInst $inst
+    incr cells
+    set master [$inst getMaster]
+    set area [expr {$area + [$master getWidth] * double([$master getHeight]) / $dbu / $dbu}]
+  }
+  puts [format "%s: %d cells, %.0f um2 in %.0f um2" $lane $cells $area [expr {$lane_width * 2 * $lane_half_height}]]
+}
+
+# The input FIFO and the cyclic-prefix strip keep to the southwest, beside the sample pins and west of lane 0. Left
+# free, the FIFO spread east under the fence towards the south bank row, where global route overflowed.
+set lane_x0 [expr {$centre_x - $lane_x_near - $lane_width}]
+set region [odb::dbRegion_create $block input_region]
+$region setRegionType INCLUSIVE
+odb::dbBox_create $region [dbu $core_x0] [dbu $core_y0] [dbu [expr {$core_x0 + [sites [expr {$lane_x0 - $lane_gap - $core_x0}]]}]] \
+  [dbu [expr {$core_y0 + $input_rows * $row_height}]]
+set group [odb::dbGroup_create $region input_group]
+set cells 0
+set fifo_path [module_paths rdp_input_fifo]
+set strip_path [module_paths rdp_cp_strip]
+foreach inst [$block getInsts] {
+  if {[$inst getGroup] ne "NULL"} continue
+  if {![inside_path $inst $fifo_path] && ![inside_path $inst $strip_path]} continue
+  $group addInst $inst
+  incr cells
+}
+puts "input region: $cells cells"
 
 write_db $flow_build/floorplan.odb

@@ -2,17 +2,27 @@ source [file join [file dirname [info script]] settings.tcl]
 open_stage $flow_build/pdn.odb
 set_dont_use [get_lib_cells {*/sg13g2_lgcp_1 */sg13g2_sighold */sg13g2_slgcp_1 */sg13g2_dfrbp_2}]
 
+# PORT BUFFERS
+# Every port that switches drives or is driven by one buffer of its own, placed with the rest, and sized later by
+# repair for the wire that it drives.
+buffer_ports -inputs -outputs -buffer_cell sg13g2_buf_4
+
 # GLOBAL PLACEMENT
 # Nets with hundreds of loads (resets, scan enable) are kept from the placer's rebuffering, which stops with RSZ-2008
 # on the reset tree. repair_design buffers them after placement.
 set block [ord::get_db_block]
+# Nets that fan out across the fence's boxes stop the placer's rebuffering too (RSZ-2008, wire step options empty).
 set wide_nets {}
 foreach net [$block getNets] {
-  if {[$net getITermCount] > 500 && ![$net isDoNotTouch]} {
+  if {[$net isDoNotTouch] || [$net isSpecial]} continue
+  set groups [dict create]
+  foreach term [$net getITerms] { dict set groups [[$term getInst] getGroup] 1 }
+  if {[$net getITermCount] > 500 || [dict size $groups] > 1} {
     $net setDoNotTouch 1
     lappend wide_nets $net
   }
 }
+puts "placement: [llength $wide_nets] nets held from rebuffering"
 
 # The placer counts every placement blockage against each region, 92,665 um2 of halo in a 9,145 um2 operand region,
 # and diverges (GPL-0305). The halo blockages are therefore lifted while it runs, and the legaliser clears the halos.
@@ -31,7 +41,7 @@ write_db $flow_build/place_global.odb
 
 # REPAIR AND LEGALISATION
 estimate_parasitics -placement
-repair_design
+repair_design -max_wire_length $max_wire_length
 detailed_placement
 write_db $flow_build/place_legal.odb
 
@@ -86,8 +96,10 @@ foreach entry [lrange $worst_paths 0 2] {
   puts $file [format "%8.3f  %s -> %s" {*}$entry]
 }
 close $file
-report_checks -scenes slow -path_delay max -group_path_count 3 -format end >> $report
-report_checks -scenes slow -path_delay max -fields {fanout capacitance slew} >> $report
+sta::redirect_file_append_begin $report
+report_checks -scenes slow -path_delay max -group_path_count 3 -format end
+report_checks -scenes slow -path_delay max -fields {fanout capacitance slew}
+sta::redirect_file_end
 puts [exec head -6 $report]
 
 write_db $flow_build/place.odb

@@ -23,25 +23,38 @@ set core_margin_x 10.08
 set core_margin_y 11.34                 ;# the row grid counts from the die's origin
 set sram_halo_side 40.0                 ;# west face of each row
 set sram_halo_pins 20.0                 ;# pin face, towards the band
-set operand_radius 100.0                ;# Manhattan, about the centre of the band
-set operand_half_width 50.4             ;# three sg13g2_sdfrbpq_1
-set operand_half_height 45.36           ;# twelve rows
-set regfile_fence_radius 480.0
-set regfile_distance 580.0              ;# register file flop to operand register
-set region_step 20.16                   ;# staircase step in x
+set operand_radius 105.0                ;# Manhattan, about the centre of the band
+set operand_half_width 55.68            ;# 116 sites
+set operand_half_height 49.14           ;# thirteen rows
+set select_width 110.4                   ;# lane selects beside the operand registers, wide for the bank data from north and south
+set select_half_height 52.92            ;# fourteen rows
+set regfile_fence_radius 493.0
+set regfile_distance 598.0              ;# register file flop to operand register
+set lane_width 307.2
+set lane_half_height 345.24             ;# 91 rows each side
+set input_rows 160                      ;# input FIFO in the southwest
+set map_width 80.16                      ;# map return select, east edge
+set lane_gap 2.0                        ;# west of lane 0 and east of lane 1 from the fence
 set target_utilization 0.50
 
 # ROUTING
 set signal_layers Metal2-Metal5
-set clock_layers Metal2-Metal5
+set clock_layers Metal4-Metal5                ;# the clock runs on the low-resistance layers, pins reached by via stacks
 # The stock adjustments for Metal2 and Metal3 halve detailed routing time against a flat 0.2.
 set route_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
+# Every class word, bank return and operand word meets at the centre of the band, where a global route with the
+# adjustments above still overflowed after 30 rounds. Metal2 and Metal3 keep more of their tracks there.
+set centre_adjustments {Metal2 0.35 Metal3 0.25}
+set centre_reach 200.0
 
 # PLACEMENT
 set place_density 0.62
 
 # CLOCK TREE AND REPAIR
-set hold_margin 0.05
+set hold_margin 0.08
+# A wire longer than this is buffered. On the fitted estimate at the slow corner (2 ohm/um, 0.19 fF/um) a buf_4
+# drives about 200 um before the wire costs more than a buffer stage.
+set max_wire_length 250
 set sram_lead 0.25                       ;# SRAM clock ahead of the register mean
 
 # SCAN
@@ -58,15 +71,40 @@ proc open_stage {odb} {
   }
   read_db $odb
   read_sdc $func_sdc
-  source $platform_dir/setRC.tcl
+  estimate_rc
   if {[llength [[ord::get_db_block] getRows]]} { routing_setup }
 }
 
+# PARASITIC ESTIMATE
+# The platform's layer values put Metal5 at 0.086 fF/um, where the routed database extracts 0.19, and carry no
+# corner scaling. These are fitted to the extraction of the routed database of run eco-3 (31,595 nets over 20 um),
+# with capacitance scaled by 1.12 at the slow corner and by 0.88 at the fast one, as sign-off scales it.
+proc estimate_rc {} {
+  global platform_dir
+  source $platform_dir/setRC.tcl
+  foreach {corner scale} {slow 1.0 fast 0.7857} {
+    foreach {layer resistance capacitance} {Metal2 2.62e-3 1.53e-4 Metal3 2.04e-3 1.94e-4 Metal4 0.75e-3 1.79e-4
+        Metal5 1.07e-3 2.14e-4} {
+      set_layer_rc -corner $corner -layer $layer -resistance $resistance -capacitance [expr {$capacitance * $scale}]
+    }
+    foreach kind {-signal -clock} {
+      set_wire_rc -corner $corner $kind -resistance 1.99e-3 -capacitance [expr {1.94e-4 * $scale}]
+    }
+  }
+}
+
 proc routing_setup {} {
-  global signal_layers clock_layers route_adjustments
+  global signal_layers clock_layers route_adjustments centre_adjustments centre_reach
   set_routing_layers -signal $signal_layers -clock $clock_layers
   foreach {layer adjustment} $route_adjustments {
     set_global_routing_layer_adjustment $layer $adjustment
+  }
+  set property [odb::dbStringProperty_find [ord::get_db_block] band_centre]
+  if {$property eq "NULL"} return
+  lassign [$property getValue] x y
+  foreach {layer adjustment} $centre_adjustments {
+    set_global_routing_region_adjustment [list [expr {$x - $centre_reach}] [expr {$y - $centre_reach}] \
+      [expr {$x + $centre_reach}] [expr {$y + $centre_reach}]] -layer $layer -adjustment $adjustment
   }
 }
 

@@ -1,0 +1,108 @@
+Closure of the register file read path (runs place-t1 to place-t6)
+==================================================================
+
+Sign-off run signoff-2 missed setup by 2.926 ns on the register file read
+path, and the routed database read 3.76 ns short on sign-off's parasitics
+where global route had read 0.18 ns. Run corr-1 (``correlation.rst``) fitted
+the flow's estimate to the extraction first. Every figure below uses that
+estimate, at the slow corner in mode ``func``. The trials ran the flow's
+stage scripts by hand on 8 threads (6 where two ran side by side), on the
+synthesized netlist of the frozen RTL.
+
+Cause
+-----
+
+The worst path of signoff-2 ran from a select register through one class's
+16:1 AND-OR and the lane's 4:1 class select into an operand register:
+
+::
+
+   u_regfile/read_select[18]/Q      213 fF   0.781
+   u_regfile/_5471_ a221oi_1          80 fF   1.306
+   u_regfile/_5476_ nand4_1          114 fF   2.378
+   g_lane[1].u_lane/_07557_ a221oi_1 137 fF   2.871
+   g_lane[1].u_lane/_07560_ nand3_1   76 fF   2.020
+   slack                                     -2.926
+
+Entries went to the fence's tiers by index, so each class's 16 entries lay
+in all five tiers and every 16:1 select gathered from the full 960 um of the
+fence, while its cells floated. The lane's select sat outside the full
+operand region, pulled between the class words and the bank return.
+
+Fixes
+-----
+
+* Each class takes one quadrant of the fence, and within a quadrant each
+  bit of its 16 entries goes, with its read and write selects, to one
+  rectangle. Only the class word leaves the rectangle (place-t1).
+* The lanes' datapaths sit in rectangles beside the fence (place-t1).
+* Each bank's registers sit in a strip beside its pin face (place-t2). The
+  SRAM data outputs of signoff-2 drove a long-wire buffer up to 560 um away,
+  which is why they saw 69.9 fF against the 64 fF limit at the fast corner.
+* The operand registers sit alone at the centre, and the lanes' selects with
+  the crossbar's select of the returning bank sit in a box beside them
+  (place-t3). On place-t1 that select, left free, hopped across the fence
+  between the bank rows four times, and one of its 756 um nets global-routed
+  over 2.3 mm (0.446 pF), which gave -3.74 ns.
+* The crossbar's select of the bank that returns to the map stream sits by
+  the map pins (place-t4), and the register file's address decode sits with
+  its select registers (place-t5).
+* The select boxes are wide and low (place-t6), because bank data comes in
+  from the north and south and the tall boxes of place-t3 overflowed.
+* Timing-driven placement stopped with RSZ-2008 (wire step options empty)
+  on nets that fan out across the fence's rectangles and on a box 43 um
+  wide. Such nets are held from the placer's rebuffering, and no box is
+  narrower than 100 um.
+* Every port gets a buffer at placement instead of in the ECO round, and
+  placement repair buffers wires over 250 um.
+
+Results
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - change
+     - placed WNS / TNS (ns)
+     - after the tree WNS / TNS (ns)
+     - global route
+   * - flow-tier
+     - five-tier fence by entry
+     - -0.795 (platform values)
+     - -0.47
+     - -0.18 after repair, platform values
+   * - place-t1
+     - class quadrants, bit rectangles, lane rectangles
+     - -0.010 / -0.015
+     - -0.06 / -0.30
+     - -3.74 before repair
+   * - place-t2
+     - bank register strips
+     - -0.265 / -0.265
+     - -0.04
+     - -2.32 before repair
+   * - place-t3
+     - operand registers alone, select boxes, fence of 493 um
+     - -0.956 / -14.99
+     - -1.20 / -18.30
+     - overflow after 30 rounds, stopped
+   * - place-t4
+     - map return by the map pins
+     - -0.886 / -2.04
+     - -0.54 / -2.49
+     - not run
+   * - place-t5
+     - address decode with its registers
+     - -0.031 / -0.122
+     - -0.19 / -1.24
+     - overflow after 2 rounds at the centre
+   * - place-t6
+     - wide, low select boxes
+     - -0.007 / -0.008
+     - -0.09 / -0.46
+     - see below
+
+Place-t5's global route, stopped after two rounds, put its overflow at the
+centre (x 1,300 to 1,500 um, y 600 to 900 um), mostly horizontal, and at
+the south bank strips near x 1,400 um.
