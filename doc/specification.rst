@@ -510,13 +510,14 @@ The trial placement runs before the freeze used a core of 2,189.76 x
   centre.
 * The selects in front of them, each lane's class select and bank OR and the
   crossbar's choice of the returning bank (1,620 cells, 14,813 um2), sit in a
-  box of 66.24 x 173.88 um on each side of the operand registers, lane 0 to
-  the west and lane 1 to the east. The class words and the banks' read data
-  are then the only nets that come in from outside.
+  box of 110.4 x 105.84 um on each side of the operand registers, bits 0 to
+  15 of both lanes to the west and bits 16 to 31 to the east. The class words
+  and the banks' read data are then the only nets that come in from outside,
+  and each reaches one box.
 * The register file flops are fenced within 493 um Manhattan of the same
   centre. Each of the four classes takes one quadrant, class 0 to 3 in the
   northwest, northeast, southwest and southeast. A quadrant is cut into
-  rectangles inside the diamond: a box beside the select box, 173.88 um high
+  rectangles inside the diamond: a box beside the select box, 105.84 um high
   across the centre line, and bands of 16 rows above it, each as wide as the
   diamond allows at its outer edge down to 100 um, about 92,400 um2 a
   quadrant. The placer
@@ -528,8 +529,13 @@ The trial placement runs before the freeze used a core of 2,189.76 x
   select and route registers and its entries' clock gates sit in the first
   band. Every register file flop therefore lies within 493 + 104.8 =
   597.8 um of every operand register, inside the 600 um limit.
-* Each lane's datapath sits in a rectangle of 330.24 x 690.48 um beside the
+* Each lane's datapath sits in a rectangle of 307.2 x 690.48 um beside the
   widest part of the fence, lane 0 to the west and lane 1 to the east.
+* The crossbar's choice of the bank that returns to the map stream sits in a
+  strip 80 um wide at the east edge beside the ``map_`` pins, east of lane 1.
+* The input FIFO and the cyclic-prefix strip keep to a rectangle of 210 rows
+  in the southwest, west of the first south bank and its halo, beside the
+  sample pins.
 * Each bank's registers sit in a strip of six rows beside its pin edge, just
   outside the 20 um halo, so the data outputs drive short wires. The rest of
   the crossbar runs between the lanes and the two rows, and the map stream

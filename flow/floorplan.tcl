@@ -402,12 +402,13 @@ foreach lane [module_paths rdp_lane] sign_x {-1 1} {
   puts [format "%s: %d cells, %.0f um2 in %.0f um2" $lane $cells $area [expr {$lane_width * 2 * $lane_half_height}]]
 }
 
-# The input FIFO and the cyclic-prefix strip keep to the southwest, beside the sample pins and west of lane 0. Left
-# free, the FIFO spread east under the fence towards the south bank row, where global route overflowed.
-set lane_x0 [expr {$centre_x - $lane_x_near - $lane_width}]
+# The input FIFO and the cyclic-prefix strip keep to the southwest, beside the sample pins and west of the first bank
+# and its halo. Left free, the FIFO spread east under the fence towards the south bank row, where global route
+# overflowed.
 set region [odb::dbRegion_create $block input_region]
 $region setRegionType INCLUSIVE
-odb::dbBox_create $region [dbu $core_x0] [dbu $core_y0] [dbu [expr {$core_x0 + [sites [expr {$lane_x0 - $lane_gap - $core_x0}]]}]] \
+odb::dbBox_create $region [dbu $core_x0] [dbu $core_y0] \
+  [dbu [expr {$core_x0 + [sites [expr {$row_x0 - $sram_halo_side - $core_x0}]]}]] \
   [dbu [expr {$core_y0 + $input_rows * $row_height}]]
 set group [odb::dbGroup_create $region input_group]
 set cells 0

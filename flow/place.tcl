@@ -24,6 +24,34 @@ foreach net [$block getNets] {
 }
 puts "placement: [llength $wide_nets] nets held from rebuffering"
 
+# The legaliser keeps cells outside a group out of its region, and buffers and tie cells that repair put deep inside
+# a large region found no site within reach (DPL-0036). A cell without a group that stands inside a region joins it,
+# and the legaliser may move the few others, over macros and halos, up to 500 um.
+proc adopt_new_cells {} {
+  set block [ord::get_db_block]
+  set homes {}
+  foreach group [$block getGroups] {
+    if {[$group getRegion] eq "NULL"} continue
+    foreach box [[$group getRegion] getBoundaries] {
+      lappend homes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax] $group]
+    }
+  }
+  set adopted 0
+  foreach inst [$block getInsts] {
+    if {[$inst getGroup] ne "NULL" || [[$inst getMaster] isBlock] || [$inst isFixed]} continue
+    lassign [$inst getLocation] x y
+    foreach home $homes {
+      lassign $home x0 y0 x1 y1 group
+      if {$x >= $x0 && $x < $x1 && $y >= $y0 && $y < $y1} {
+        $group addInst $inst
+        incr adopted
+        break
+      }
+    }
+  }
+  puts "placement: $adopted cells join the region they stand in"
+}
+
 # The placer counts every placement blockage against each region, 92,665 um2 of halo in a 9,145 um2 operand region,
 # and diverges (GPL-0305). The halo blockages are therefore lifted while it runs, and the legaliser clears the halos.
 # It also keeps the register file flops inside the fence's bounding box only, not the staircase, so the legaliser
@@ -42,7 +70,8 @@ write_db $flow_build/place_global.odb
 # REPAIR AND LEGALISATION
 estimate_parasitics -placement
 repair_design -max_wire_length $max_wire_length
-detailed_placement
+adopt_new_cells
+detailed_placement -max_displacement 500
 write_db $flow_build/place_legal.odb
 
 # Legalisation moves the register file flops into the staircase fence, so the wires are estimated again before
@@ -51,7 +80,8 @@ write_db $flow_build/place_legal.odb
 # and without a pass limit it spent over ten minutes on that one endpoint without gain.
 estimate_parasitics -placement
 repair_timing -setup -skip_last_gasp -max_passes 40 -sequence sizeup,swap,clone,split
-detailed_placement
+adopt_new_cells
+detailed_placement -max_displacement 500
 estimate_parasitics -placement
 check_placement
 check_power_grid -net VDD

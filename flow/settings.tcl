@@ -32,7 +32,7 @@ set regfile_fence_radius 493.0
 set regfile_distance 598.0              ;# register file flop to operand register
 set lane_width 307.2
 set lane_half_height 345.24             ;# 91 rows each side
-set input_rows 160                      ;# input FIFO in the southwest
+set input_rows 210                      ;# input FIFO in the southwest
 set map_width 80.16                      ;# map return select, east edge
 set lane_gap 2.0                        ;# west of lane 0 and east of lane 1 from the fence
 set target_utilization 0.50
