@@ -404,10 +404,10 @@ foreach lane [module_paths rdp_lane] sign_x {-1 1} {
 
 # The input FIFO and the cyclic-prefix strip keep to the southwest, beside the sample pins and west of the first bank
 # and its halo. Left free, the FIFO spread east under the fence towards the south bank row, where global route
-# overflowed.
+# overflowed. A channel along the west edge stays outside the region for the port buffers of the sample pins.
 set region [odb::dbRegion_create $block input_region]
 $region setRegionType INCLUSIVE
-odb::dbBox_create $region [dbu $core_x0] [dbu $core_y0] \
+odb::dbBox_create $region [dbu [expr {$core_x0 + $input_channel}]] [dbu $core_y0] \
   [dbu [expr {$core_x0 + [sites [expr {$row_x0 - $sram_halo_side - $core_x0}]]}]] \
   [dbu [expr {$core_y0 + $input_rows * $row_height}]]
 set group [odb::dbGroup_create $region input_group]

@@ -26,7 +26,7 @@ puts "placement: [llength $wide_nets] nets held from rebuffering"
 
 # The legaliser keeps cells outside a group out of its region, and buffers and tie cells that repair put deep inside
 # a large region found no site within reach (DPL-0036). A cell without a group that stands inside a region joins it,
-# and the legaliser may move the few others, over macros and halos, up to 500 um.
+# and the legaliser may move the others up to 500 um.
 proc adopt_new_cells {} {
   set block [ord::get_db_block]
   set homes {}

@@ -33,6 +33,7 @@ set regfile_distance 598.0              ;# register file flop to operand registe
 set lane_width 307.2
 set lane_half_height 345.24             ;# 91 rows each side
 set input_rows 210                      ;# input FIFO in the southwest
+set input_channel 20.16                 ;# west of it, for the port buffers
 set map_width 80.16                      ;# map return select, east edge
 set lane_gap 2.0                        ;# west of lane 0 and east of lane 1 from the fence
 set target_utilization 0.50
