@@ -108,7 +108,6 @@ set band_y0 [expr {$core_y0 + $sram_height}]
 set band_y1 [expr {$core_y1 - $sram_height}]
 set centre_x [expr {$core_x0 + round((($row_x0 + $core_x1) / 2.0 - $core_x0) / $site_width) * $site_width}]
 set centre_y [expr {$core_y0 + round((($band_y0 + $band_y1) / 2.0 - $core_y0) / $row_height) * $row_height}]
-odb::dbStringProperty_create $block band_centre [list $centre_x $centre_y]
 proc sites {microns} { return [expr {floor($microns / $::site_width + 1e-6) * $::site_width}] }
 
 if {$operand_half_width + $operand_half_height > $operand_radius} { error "operand rectangle reaches beyond $operand_radius um" }

@@ -43,10 +43,6 @@ set signal_layers Metal2-Metal5
 set clock_layers Metal4-Metal5                ;# the clock runs on the low-resistance layers, pins reached by via stacks
 # The stock adjustments for Metal2 and Metal3 halve detailed routing time against a flat 0.2.
 set route_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
-# Every class word, bank return and operand word meets at the centre of the band, where a global route with the
-# adjustments above still overflowed after 30 rounds. Metal2 and Metal3 keep more of their tracks there.
-set centre_adjustments {Metal2 0.35 Metal3 0.25}
-set centre_reach 200.0
 
 # PLACEMENT
 set place_density 0.62
@@ -95,17 +91,10 @@ proc estimate_rc {} {
 }
 
 proc routing_setup {} {
-  global signal_layers clock_layers route_adjustments centre_adjustments centre_reach
+  global signal_layers clock_layers route_adjustments
   set_routing_layers -signal $signal_layers -clock $clock_layers
   foreach {layer adjustment} $route_adjustments {
     set_global_routing_layer_adjustment $layer $adjustment
-  }
-  set property [odb::dbStringProperty_find [ord::get_db_block] band_centre]
-  if {$property eq "NULL"} return
-  lassign [$property getValue] x y
-  foreach {layer adjustment} $centre_adjustments {
-    set_global_routing_region_adjustment [list [expr {$x - $centre_reach}] [expr {$y - $centre_reach}] \
-      [expr {$x + $centre_reach}] [expr {$y + $centre_reach}]] -layer $layer -adjustment $adjustment
   }
 }
 

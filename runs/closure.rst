@@ -49,6 +49,21 @@ Fixes
   its select registers (place-t5).
 * The select boxes are wide and low (place-t6), because bank data comes in
   from the north and south and the tall boxes of place-t3 overflowed.
+* The selects are split by bit rather than by lane, bits 0 to 15 of both
+  lanes to the west box and 16 to 31 to the east (place-t7). Split by lane,
+  every class word and bank bit had to reach both boxes across the centre,
+  and place-t6's global route still overflowed there after 30 rounds. A
+  region adjustment meant to give Metal2 and Metal3 more tracks within
+  200 um of the centre took tracks away instead (Metal2 fell from 241,082 to
+  234,383 resources), because it adds to the layer adjustment. It was
+  dropped after place-t8.
+* The input FIFO keeps to the southwest (place-t8). On place-t7 it had
+  spread east under the fence to the south bank row, and global route's
+  overflow moved there (x 1,200 to 1,500 um, y 100 to 400 um, nets of the
+  FIFO and its clock gates). Repair cells that stand inside a region join
+  it, because the legaliser found no site for 268 of them outside the large
+  region within reach (DPL-0036), and a 20 um channel along the west edge
+  stays free for the sample port buffers.
 * Timing-driven placement stopped with RSZ-2008 (wire step options empty)
   on nets that fan out across the fence's rectangles and on a box 43 um
   wide. Such nets are held from the placer's rebuffering, and no box is
@@ -101,6 +116,16 @@ Results
      - wide, low select boxes
      - -0.007 / -0.008
      - -0.09 / -0.46
+     - overflow after 30 rounds, stopped
+   * - place-t7
+     - selects split by bit, more tracks at the centre
+     - -0.334 / -0.896
+     - -0.49 / -1.57
+     - overflow at the south bank row, stopped at round 24
+   * - place-t8
+     - input FIFO in the southwest
+     - -0.033 / -0.124
+     - see below
      - see below
 
 Place-t5's global route, stopped after two rounds, put its overflow at the
