@@ -41,8 +41,10 @@ set target_utilization 0.50
 # ROUTING
 set signal_layers Metal2-Metal5
 set clock_layers Metal4-Metal5                ;# the clock runs on the low-resistance layers, pins reached by via stacks
-# The stock adjustments for Metal2 and Metal3 halve detailed routing time against a flat 0.2.
-set route_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
+# The stock adjustments (0.65 and 0.5 on Metal2 and Metal3) left overflow at the centre of the band after 60 rounds,
+# where the selects in front of the operand registers meet the class words and the bank returns. These left 57
+# congested edges after 30 rounds, all at the select boxes (run place-t8).
+set route_adjustments {Metal2 0.5 Metal3 0.35 Metal4 0.15 Metal5 0.15}
 
 # PLACEMENT
 set place_density 0.62
