@@ -24,11 +24,10 @@ if {[file exists $congestion] && [file size $congestion] > 0} {
 estimate_parasitics -global_routing
 report_worst_slack -max
 report_worst_slack -min
-# Routed estimates show slew, capacitance and fanout misses on nets that placement repair saw as short, and the
-# one-size cells of the register file's read mux then drive long wires. repair_design buffers them first, and
-# setup repair may add buffers here, where the paths are few and short-listed.
+# Only timing repair runs here, on the worst paths, where it may add buffers. repair_design in incremental mode
+# routes every net that it touches again, one at a time, and ran over 20 minutes without ending its first pass;
+# placement and the tree have repaired slew and capacitance on the fitted estimate already.
 global_route -start_incremental
-repair_design
 repair_timing -setup -skip_last_gasp -max_passes 10 -sequence sizeup,swap,buffer
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement

@@ -7,7 +7,8 @@ where global route had read 0.18 ns. Run corr-1 (``correlation.rst``) fitted
 the flow's estimate to the extraction first. Every figure below uses that
 estimate, at the slow corner in mode ``func``. The trials ran the flow's
 stage scripts by hand on 8 threads (6 where two ran side by side), on the
-synthesized netlist of the frozen RTL.
+synthesized netlist of the frozen RTL, from the working tree ahead of commit
+05946b2 (place-t1 to place-t7) and at commit 590b465 (place-t8).
 
 Cause
 -----

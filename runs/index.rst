@@ -199,3 +199,73 @@ says otherwise. A record of each run is in the file named in the last column.
      - 17
      - 70,192 cells, 56.0%
      - first_pass.rst
+   * - corr-1
+     - ca5dfbb
+     - global route and extraction of flow-tier compared
+     - -3.66 (fitted) / -3.76 (extracted)
+     - -163.3 / -183.5
+     - \-
+     - \-
+     - \-
+     - 1,287 nets, 200 largest within 1.5%
+     - correlation.rst
+   * - place-t1
+     - trial, before 05946b2
+     - global route, repair stopped
+     - -3.74 (global route)
+     - \-
+     - \-
+     - 0
+     - \-
+     - 69,539 cells, 53.9%
+     - closure.rst
+   * - place-t2
+     - trial, before 05946b2
+     - global route, repair stopped
+     - -2.32 (global route)
+     - \-
+     - \-
+     - 0
+     - \-
+     - 69,744 cells, 54.1%
+     - closure.rst
+   * - place-t3
+     - trial, before 05946b2
+     - global route, stopped
+     - -1.20 (tree)
+     - -18.30
+     - \-
+     - not converged
+     - \-
+     - 69,261 cells, 53.9%
+     - closure.rst
+   * - place-t5
+     - trial, before 05946b2
+     - clock tree
+     - -0.19 (tree)
+     - -1.24
+     - 0.08
+     - \-
+     - \-
+     - 69,706 cells, 54.1%
+     - closure.rst
+   * - place-t6
+     - trial, before 05946b2
+     - global route, stopped
+     - -0.09 (tree)
+     - -0.46
+     - 0.08
+     - not converged
+     - \-
+     - 69,773 cells, 54.1%
+     - closure.rst
+   * - place-t8
+     - trial, 590b465
+     - global route
+     - -0.00 (tree)
+     - -0.00
+     - 0.08
+     - 57 edges (Metal2 0.5, Metal3 0.35)
+     - \-
+     - 69,826 cells, 54.1%
+     - closure.rst
