@@ -510,16 +510,16 @@ The trial placement runs before the freeze used a core of 2,189.76 x
   centre.
 * The selects in front of them, each lane's class select and bank OR and the
   crossbar's choice of the returning bank (1,620 cells, 14,813 um2), sit in a
-  box of 110.4 x 105.84 um on each side of the operand registers, bits 0 to
+  box of 110.4 x 128.52 um on each side of the operand registers, bits 0 to
   15 of both lanes to the west and bits 16 to 31 to the east. The class words
   and the banks' read data are then the only nets that come in from outside,
   and each reaches one box.
 * The register file flops are fenced within 493 um Manhattan of the same
   centre. Each of the four classes takes one quadrant, class 0 to 3 in the
   northwest, northeast, southwest and southeast. A quadrant is cut into
-  rectangles inside the diamond: a box beside the select box, 105.84 um high
+  rectangles inside the diamond: a box beside the select box, 128.52 um high
   across the centre line, and bands of 16 rows above it, each as wide as the
-  diamond allows at its outer edge down to 100 um, about 92,400 um2 a
+  diamond allows at its outer edge down to 100 um, about 91,600 um2 a
   quadrant. The placer
   keeps a region's cells only within its bounding box, which is why the
   fence is made of rectangles. Within a quadrant, the bits of the class's 16

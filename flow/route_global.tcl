@@ -12,6 +12,7 @@ file delete $congestion
 # Overflow left after 30 rounds is reported and passed to detailed routing, whose own repair can remove a little of
 # it. The routing and DRC checks of sign-off judge the result.
 global_route -congestion_iterations 30 -allow_congestion -congestion_report_file $congestion -verbose
+set overflow 0
 if {[file exists $congestion] && [file size $congestion] > 0} {
   set file [open $congestion]
   set overflow [regexp -all {violation type} [read $file]]
@@ -24,14 +25,19 @@ if {[file exists $congestion] && [file size $congestion] > 0} {
 estimate_parasitics -global_routing
 report_worst_slack -max
 report_worst_slack -min
-# Only timing repair runs here, on the worst paths, where it may add buffers. repair_design in incremental mode
-# routes every net that it touches again, one at a time, and ran over 20 minutes without ending its first pass;
-# placement and the tree have repaired slew and capacitance on the fitted estimate already.
-global_route -start_incremental
-repair_timing -setup -skip_last_gasp -max_passes 10 -sequence sizeup,swap,buffer
-repair_timing -hold -hold_margin $hold_margin
-detailed_placement
-global_route -end_incremental -congestion_report_file $congestion
+# Incremental global route runs its overflow rounds again after every repair move while overflow remains, and
+# repair then made no progress in 20 minutes. With overflow left, repair waits for the ECO round on extracted
+# parasitics.
+if {$overflow == 0} {
+  global_route -start_incremental
+  repair_design
+  repair_timing -setup -skip_last_gasp -max_passes 10 -sequence sizeup,swap,buffer
+  repair_timing -hold -hold_margin $hold_margin
+  detailed_placement
+  global_route -end_incremental -congestion_report_file $congestion
+} else {
+  puts "global route repair skipped: $overflow congested edges"
+}
 estimate_parasitics -global_routing
 report_worst_slack -max
 report_worst_slack -min

@@ -65,6 +65,11 @@ Fixes
   it, because the legaliser found no site for 268 of them outside the large
   region within reach (DPL-0036), and a 20 um channel along the west edge
   stays free for the sample port buffers.
+* Timing repair after global route ran its incremental rerouting with the
+  overflow rounds after every move, and made no progress in 20 minutes on
+  the 57 congested edges of place-t8. The select boxes are now 128.52 um
+  high (52% full, from 64%), and with any overflow left the stage skips its
+  repair, which the ECO round then does on extracted parasitics.
 * Timing-driven placement stopped with RSZ-2008 (wire step options empty)
   on nets that fan out across the fence's rectangles and on a box 43 um
   wide. Such nets are held from the placer's rebuffering, and no box is
