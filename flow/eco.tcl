@@ -46,6 +46,10 @@ foreach net [$block getNets] {
 puts "eco: [llength $held] clock nets and clock buffers held"
 remove_fillers
 global_route -start_incremental
+# Moves are judged on the fitted estimate, which lies within 0.1 ns of the extraction (run corr-1). With the
+# extraction as the source, every move made incremental global route reroute its nets at once, and where overflow
+# was left it ran its overflow rounds each time.
+estimate_parasitics -placement
 repair_design
 repair_timing -setup -skip_last_gasp -max_passes 10 -sequence sizeup,swap,buffer
 repair_timing -hold -hold_margin $hold_margin
