@@ -131,9 +131,39 @@ Results
    * - place-t8
      - input FIFO in the southwest
      - -0.033 / -0.124
-     - see below
-     - see below
+     - -0.00 / -0.00
+     - 57 overflow edges at the select boxes, -1.07 before repair
+   * - signoff-3
+     - select boxes at 52% (commit 6faf8a6)
+     - -0.082 / -0.099
+     - 0.00 / 0.00
+     - no overflow; -0.37 before repair, -0.04 after
 
 Place-t5's global route, stopped after two rounds, put its overflow at the
 centre (x 1,300 to 1,500 um, y 600 to 900 um), mostly horizontal, and at
 the south bank strips near x 1,400 um.
+
+Place-t8 was the flow of commit a0dd070 from a clean checkout, with Metal2
+and Metal3 at global-route adjustments of 0.5 and 0.35. Its overflow, 57
+edges, lay at the two select boxes, which held 64% of their sites, and
+global route read -1.07 ns before repair.
+
+Signoff-3 is ``make signoff`` from a clean checkout of commit 6faf8a6 with
+an empty build folder and an empty ``HOME``, on 8 threads. Its placement
+read -0.082 ns on 3 endpoints, all of them the control path from the
+sequencer's phase register through the input FIFO's status into
+``u_txp_buffer/txp_ready``, 27 cells deep, not a long wire. Global route
+had no overflow after 16 of its 30 rounds and took 2 minutes:
+
+::
+
+   Layer    Resource  Demand   Usage
+   Metal2     344756  184856  53.62%
+   Metal3     563216  247873  44.01%
+   Metal4     596682  114235  19.15%
+   Metal5     686781   88572  12.90%
+
+It read -0.366 ns on 37 endpoints before its repair and -0.030 ns on one
+endpoint after it (``u_txp_buffer/txp_ready``, the same control path), with
+hold at -0.013 ns on the fitted estimate. That meets the bar for detailed
+routing: no overflow and better than -0.10 ns.
