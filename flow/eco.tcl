@@ -49,9 +49,14 @@ global_route -start_incremental
 # Moves are judged on the fitted estimate, which lies within 0.1 ns of the extraction (run corr-1). With the
 # extraction as the source, every move made incremental global route reroute its nets at once, and where overflow
 # was left it ran its overflow rounds each time.
+# The estimate read -0.025 ns where the extraction read -0.11 ns on the routed database of signoff-3, so setup is
+# repaired to a margin of 0.1 ns on the estimate. Setup repair only sizes cells and swaps pins: its buffering moves
+# build their trees from the incremental global route, and on signoff-3 that stopped the round with RSZ-0074 (a
+# route that reached one of a net's two pins).
+set eco_setup_margin 0.1
 estimate_parasitics -placement
 repair_design
-repair_timing -setup -skip_last_gasp -max_passes 10 -sequence sizeup,swap,buffer
+repair_timing -setup -setup_margin $eco_setup_margin -skip_last_gasp -max_passes 10 -sequence sizeup,swap
 repair_timing -hold -hold_margin $hold_margin
 
 # Only new and resized cells move. The rest are locked while the legalizer runs.
