@@ -46,15 +46,15 @@ foreach net [$block getNets] {
 puts "eco: [llength $held] clock nets and clock buffers held"
 remove_fillers
 global_route -start_incremental
-# Moves are judged on the fitted estimate, which lies within 0.1 ns of the extraction (run corr-1). With the
-# extraction as the source, every move made incremental global route reroute its nets at once, and where overflow
-# was left it ran its overflow rounds each time.
-# The estimate read -0.025 ns where the extraction read -0.11 ns on the routed database of signoff-3, so setup is
-# repaired to a margin of 0.1 ns on the estimate. Setup repair only sizes cells and swaps pins: its buffering moves
-# build their trees from the incremental global route, and on signoff-3 that stopped the round with RSZ-0074 (a
-# route that reached one of a net's two pins).
-set eco_setup_margin 0.1
-estimate_parasitics -placement
+# Moves are judged on the extraction that was read above: a net that a move changes gets its parasitics from the
+# incremental global route, every other net keeps the extracted ones. The fitted estimate, used in its place on
+# signoff-4, read +0.13 ns where the extraction kept -0.11 ns (u_regfile/write_select[8]) and missed the -0.07 ns
+# hold path, so the round changed 14 cells and mended neither. With overflow left, every such move had run the
+# router's overflow rounds again (place-t8); global route now ends without overflow.
+# Setup repair only sizes cells and swaps pins: its buffering moves build their trees from the incremental global
+# route, and on signoff-3 that stopped the round with RSZ-0074 (a route that reached one of a net's two pins). The
+# setup margin covers the change of the rerouted nets between this estimate and their final extraction.
+set eco_setup_margin 0.05
 repair_design
 repair_timing -setup -setup_margin $eco_setup_margin -skip_last_gasp -max_passes 10 -sequence sizeup,swap
 repair_timing -hold -hold_margin $hold_margin
