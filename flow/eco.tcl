@@ -24,11 +24,9 @@ foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
 }
 
-# REPAIR
-# The clock tree is held while the round repairs. repair_design counts an antenna diode as fanout, so it buffered
+# CLOCK TREE HELD
+# The clock tree is held while the round edits. repair_design counts an antenna diode as fanout, so it buffered
 # clock nets with eight sinks and a diode.
-# Repair works to the Liberty limits alone. Buffering every net above half the slew limit changed 1,287 cells in
-# the register file, and detailed routing was still at 1,416 violations after five rounds.
 set held {}
 foreach net [$block getNets] {
   if {[$net getSigType] ne "CLOCK" || [$net isDoNotTouch]} continue
@@ -46,18 +44,125 @@ foreach net [$block getNets] {
 puts "eco: [llength $held] clock nets and clock buffers held"
 remove_fillers
 global_route -start_incremental
-# Moves are judged on the extraction that was read above: a net that a move changes gets its parasitics from the
-# incremental global route, every other net keeps the extracted ones. The fitted estimate, used in its place on
-# signoff-4, read +0.13 ns where the extraction kept -0.11 ns (u_regfile/write_select[8]) and missed the -0.07 ns
-# hold path, so the round changed 14 cells and mended neither. With overflow left, every such move had run the
-# router's overflow rounds again (place-t8); global route now ends without overflow.
-# Setup repair only sizes cells and swaps pins: its buffering moves build their trees from the incremental global
-# route, and on signoff-3 that stopped the round with RSZ-0074 (a route that reached one of a net's two pins). The
-# setup margin covers the change of the rerouted nets between this estimate and their final extraction.
-set eco_setup_margin 0.05
-repair_design
-repair_timing -setup -setup_margin $eco_setup_margin -skip_last_gasp -max_passes 10 -sequence sizeup,swap
-repair_timing -hold -hold_margin $hold_margin
+
+# EDITS READ OFF THE EXTRACTION
+# Once the extraction is loaded, the repair commands judge each net they change on a wire load model (EST-0027),
+# and the fitted estimate cannot stand in for the extraction: on signoff-4 it read +0.13 ns where the extraction kept
+# -0.11 ns. On signoff-5, setup repair read +0.154 ns after one resize and two pin swaps, and hold repair -0.269 ns
+# after its one buffer; the extraction after the round read +0.08 ns and -0.01 ns. The round therefore reads every
+# edit off the extracted timing first and then makes them all, without judging them again; the extraction after
+# the round shows the outcome.
+# Targets: hold slack of 0.05 ns at every corner, setup slack of 0.05 ns, and a slew of 1.5 ns at slow at every load
+# of a net (the Liberty limit is 2.507 ns). A hold endpoint gets its delay cell only with 1.5 ns of setup slack.
+set eco_hold_target 0.05
+set eco_setup_target 0.05
+set eco_slew_target 1.5
+set eco_hold_setup_room 1.5
+proc eco_inst_location {inst} {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set box [$inst getBBox]
+  return [list [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}]]
+}
+
+# Read first, change nothing. A query of slack_max between path ends invalidates them, so names come first.
+set hold_ends {}
+foreach path_end [find_timing_paths -path_delay min -slack_max $eco_hold_target -group_path_count 500 \
+    -endpoint_path_count 1] {
+  lappend hold_ends [get_full_name [get_property $path_end endpoint]]
+}
+set setup_pins {}
+foreach path_end [find_timing_paths -path_delay max -slack_max $eco_setup_target -group_path_count 100 \
+    -endpoint_path_count 1] {
+  foreach point [get_property $path_end points] { lappend setup_pins [get_full_name [get_property $point pin]] }
+}
+set slow_drivers {}
+foreach inst [$block getInsts] {
+  if {[$inst isDoNotTouch] || [[$inst getMaster] getType] ne "CORE"} continue
+  foreach term [$inst getITerms] {
+    if {![$term isOutputSignal]} continue
+    set net [$term getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+    set worst 0.0
+    foreach load [$net getITerms] {
+      if {![$load isInputSignal]} continue
+      set slew [get_property [get_pins [$load getName]] slew_max]
+      if {$slew > $worst} { set worst $slew }
+    }
+    if {$worst > $eco_slew_target} { lappend slow_drivers [list [$inst getName] [$net getName] $worst] }
+  }
+}
+set hold_pins {}
+foreach name [lsort -unique $hold_ends] {
+  set pin [get_pins -quiet $name]
+  if {$pin eq ""} continue
+  set setup [get_property $pin slack_max]
+  if {$setup > $eco_hold_setup_room} { lappend hold_pins $name } else { puts "eco: $name keeps its hold miss, setup slack $setup ns" }
+}
+set unbuffered_ports {}
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+  set buffered 1
+  if {[$bterm getIoType] eq "INPUT"} {
+    set loads [$net getITerms]
+    if {[llength $loads] != 1} { set buffered 0 }
+    foreach load $loads {
+      if {![regexp {^sg13g2_(buf|dlygate)} [[[$load getInst] getMaster] getName]]} { set buffered 0 }
+    }
+  } elseif {[$bterm getIoType] eq "OUTPUT"} {
+    foreach term [$net getITerms] {
+      if {[$term isOutputSignal] && ![regexp {^sg13g2_buf} [[[$term getInst] getMaster] getName]]} { set buffered 0 }
+    }
+  } else continue
+  if {!$buffered} { lappend unbuffered_ports [list [$bterm getName] [$net getName]] }
+}
+puts "eco: read [llength $hold_pins] hold endpoints, [llength [lsort -unique $setup_pins]] setup path pins,\
+  [llength $slow_drivers] slow drivers, [llength $unbuffered_ports] unbuffered input ports"
+
+# Then change. Each slow driver gets a strong buffer at its output, which takes over the long wire.
+set count 0
+foreach item $slow_drivers {
+  lassign $item inst_name net_name slew
+  set inst [$block findInst $inst_name]
+  insert_buffer -buffer_cell sg13g2_buf_8 -net [get_nets $net_name] -location [eco_inst_location $inst] \
+    -buffer_name eco_slew_$count -net_name eco_slew_net_$count
+  puts "eco: buffered $net_name after $inst_name (slew $slew ns)"
+  incr count
+}
+# Weak buffers on the failing setup paths become buf_4.
+foreach name [lsort -unique $setup_pins] {
+  set pin [get_pins -quiet $name]
+  if {$pin eq "" || [get_property $pin direction] ne "output"} continue
+  set inst [get_cells -of_objects $pin]
+  set master [get_property $inst ref_name]
+  if {[regexp {^sg13g2_buf_[12]$} $master]} {
+    replace_cell $inst sg13g2_buf_4
+    puts "eco: [get_full_name $inst] $master to sg13g2_buf_4"
+  }
+}
+# A hold endpoint with room for it gets a delay cell in front of its pin.
+set count 0
+foreach name $hold_pins {
+  set pin [get_pins $name]
+  set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+  insert_buffer -buffer_cell sg13g2_dlygate4sd3_1 -load_pins $pin -location [eco_inst_location $inst] \
+    -buffer_name eco_hold_$count -net_name eco_hold_net_$count
+  puts "eco: delay cell in front of $name"
+  incr count
+}
+# Every input port but the clocks drives one buffer of its own, and every output port is driven by one.
+set count 0
+foreach item $unbuffered_ports {
+  lassign $item port_name net_name
+  set bterm [$block findBTerm $port_name]
+  set box [$bterm getBBox]
+  set dbu [$block getDbUnitsPerMicron]
+  insert_buffer -buffer_cell sg13g2_buf_4 -net [get_nets $net_name] \
+    -location [list [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}]] \
+    -buffer_name eco_port_$count -net_name eco_port_net_$count
+  puts "eco: buffer at port $port_name"
+  incr count
+}
 
 # Only new and resized cells move. The rest are locked while the legalizer runs.
 set locked {}
