@@ -269,3 +269,63 @@ says otherwise. A record of each run is in the file named in the last column.
      - \-
      - 69,826 cells, 54.1%
      - closure.rst
+   * - signoff-3
+     - 6faf8a6
+     - make signoff from a clean checkout, stopped in the ECO round
+     - -0.030 (global route); -0.112 (routed, extracted)
+     - -0.28 (routed, extracted)
+     - -0.07 (routed, extracted)
+     - 0
+     - 0
+     - 76,719 nets routed
+     - closure.rst
+   * - signoff-4
+     - a6a49b7
+     - ECO round on the fitted estimate, GDS, sign-off
+     - -0.112
+     - -0.286
+     - -0.070
+     - 0
+     - not ended
+     - 14 cells changed
+     - closure.rst
+   * - signoff-5
+     - 966f55b
+     - ECO round on the extraction, stopped at sign-off
+     - +0.08 (extracted)
+     - 0.00 (extracted)
+     - -0.01 (extracted)
+     - 0
+     - \-
+     - 173 cells changed
+     - closure.rst
+   * - signoff-6
+     - e621bc3
+     - ECO edits read off the extraction, GDS, sign-off
+     - running
+     - \-
+     - \-
+     - 0
+     - \-
+     - 65 cells changed
+     - closure.rst
+   * - rtl-1
+     - after e621bc3
+     - sign-off's rtl check alone on signoff-4's database, 92 merged registers listed
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - 9,060 registers, 6 of 6 items
+     - closure.rst
+   * - ci-4
+     - e621bc3
+     - CI in a clean clone, stopped after 34 minutes under two flow runs
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - lock, design, bench and early checks passed
+     - closure.rst
