@@ -5,13 +5,13 @@ Fescue-RDP is delivered as one hard macro, ``fescue_rdp``, for the southwest
 corner of the SoC beside the RF front end and decimator. This note lists what
 the chip needs to know to place it, connect it, clock it and time it.
 
-**Every figure here is from the present database, not the final one.** It is
-the routed database of run eco-3 (``build/flow_run3/final.odb`` and
-``final.gds``, commit cb0f152), which sign-off run signoff-2 checked (the same
-file hashes), and the views built from it in run views-1 (``runs/views.rst``).
-That database is not signed off: setup misses by 2.9 ns at the slow corner
-inside the block and seven clock trunk nets are open (``README.rst``). The
-figures will be taken again from the final database.
+The figures come from two databases, and neither is signed off
+(``README.rst``). The clock insertion table and the mean arrivals are from
+the views of run signoff-4 (commit a6a49b7), which ``views/`` holds. The
+port timing table, the cells behind the pins, the supply figures and the scan
+shift result are from the
+views of run views-1 on the database of eco-3 (commit cb0f152,
+``runs/views.rst``), and were not taken again on signoff-4's.
 
 Hand-off views
 --------------
@@ -144,7 +144,7 @@ Clocks
 ------
 
 The core clock's insertion from the ``core_clk`` pin to the registers, from
-the Liberty views of run views-1 (rise edge, no derate), and each clock's mean
+the Liberty views of run signoff-4 (rise edge, no derate), and each clock's mean
 register arrival, to which the port budgets count:
 
 .. list-table::
@@ -156,23 +156,22 @@ register arrival, to which the port budgets count:
      - ``core_clk`` mean arrival
      - ``ctrl_clk`` insertion min / max (mean)
    * - slow_1p08V_125C
-     - 1.158 / 1.752 ns
-     - 1.538 ns
-     - 0.361 / 0.381 ns (0.370)
+     - 1.538 / 2.383 ns
+     - 1.829 ns
+     - 0.375 / 0.390 ns (0.381)
    * - typ_1p20V_25C
-     - 0.734 / 1.154 ns
-     - 0.987 ns
-     - 0.233 / 0.246 ns (0.240)
+     - 1.004 / 1.558 ns
+     - 1.202 ns
+     - 0.243 / 0.258 ns (0.250)
    * - fast_1p32V_m40C
-     - 0.507 / 0.824 ns
-     - 0.679 ns
-     - 0.162 / 0.172 ns (0.168)
+     - 0.707 / 1.105 ns
+     - 0.845 ns
+     - 0.169 / 0.186 ns (0.177)
 
 The minimum includes the SRAM clock pins, which the tree clocks ahead of the
 registers on purpose (specification, Memories). The own clock check gave
 1.818 ns insertion and 0.592 ns skew at slow on eco-3, against the caps of
-2.7 ns and 0.6 ns; sign-off's figure is 1.568 ns latency and 0.526 ns skew
-(signoff-2).
+2.7 ns and 0.6 ns, and was not run on signoff-4's database.
 
 * ``core_clk``, 120 MHz (8.33 ns), from the clock generator beside the front
   end. The sample port has 40% of the period, 3.332 ns, counted from the
@@ -181,19 +180,19 @@ registers on purpose (specification, Memories). The own clock check gave
   the other 60% (constraints, "sample port"; specification, Clocks). The
   chip's tree should therefore clock the decimator's launch flops at the
   block's mean register arrival, the chip's latency to the ``core_clk`` pin
-  plus 1.538 ns at slow, 0.987 ns at typ and 0.679 ns at fast; the
+  plus 1.829 ns at slow, 1.202 ns at typ and 0.845 ns at fast; the
   decimator's clock-to-output, logic and wire to the pins must then fit in
   3.332 ns less the chip's uncertainty. Balancing the tree only to the
-  ``core_clk`` pin clocks those flops about 1.5 ns early at slow: setup gains,
-  but the hold arcs of the sample port (up to 0.80 ns at slow and 0.41 ns at
-  fast after the clock at the pin) must then be met by the decimator's own
+  ``core_clk`` pin clocks those flops about 1.8 ns early at slow: setup gains,
+  but the hold arcs of the sample port (up to 1.10 ns at slow and 0.55 ns at
+  fast after the clock at the pin, signoff-4) must then be met by the decimator's own
   clock-to-output and wire. Give the chip's tree builder the Liberty's
   insertion for the block's clock pin, or balance the decimator's leaves by
   hand to the mean arrival.
-* With the model's arcs, the sample port's setup needs the data at the pin
-  2.58 ns (slow) before the clock edge at the ``core_clk`` pin, before
-  uncertainty and derates: from the mean arrival that leaves 8.33 - 2.58 -
-  1.54 = 4.21 ns, against the 3.332 ns budget.
+* With signoff-4's arcs, the sample port's setup needs the data at the pin
+  2.01 ns (slow) before the clock edge at the ``core_clk`` pin, before
+  uncertainty and derates: from the mean arrival that leaves 8.33 - 2.01 -
+  1.83 = 4.49 ns, against the 3.332 ns budget.
 * ``ctrl_clk``, 50 MHz (20 ns), north edge, asynchronous to ``core_clk``;
   the register port's budgets are 45% of its period each way. Its tree is
   short (0.37 ns at slow).
@@ -365,7 +364,8 @@ What was not checked at block level
   every strap), dynamic drop, and electromigration at the straps' vias.
 * Antennas on chip wires into the block's pins beyond the pins' gate areas
   in the LEF; DRC and LVS of the block inside the chip.
-* The block itself is not signed off (setup at slow, hold at fast, slew and
-  capacitance misses, seven open clock trunk nets; ``signoff/pending``).
-* The views are those of eco-3: any later database needs ``make views`` and
-  ``make views-commit`` again.
+* The block itself is not signed off (setup at slow, hold at fast and typ,
+  slew and scan port buffer misses; ``signoff/pending``).
+* ``views/`` holds the views of signoff-4: any later database needs
+  ``make views`` and ``make views-commit`` again, and the port timing table
+  above is still that of views-1.
