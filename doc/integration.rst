@@ -8,10 +8,10 @@ the chip needs to know to place it, connect it, clock it and time it.
 The figures come from two databases, and neither is signed off
 (``README.rst``). The clock insertion table and the mean arrivals are from
 the views of run signoff-4 (commit a6a49b7), which ``views/`` holds. The
-port timing table, the cells behind the pins, the supply figures and the scan
-shift result are from the
-views of run views-1 on the database of eco-3 (commit cb0f152,
-``runs/views.rst``), and were not taken again on signoff-4's.
+port timing table, the cells behind the pins, the supply figures and the
+scan shift result are from the views of run views-1 on the database of eco-3
+(commit cb0f152, ``runs/views.rst``), and were not taken again on
+signoff-4's.
 
 Hand-off views
 --------------
