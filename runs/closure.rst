@@ -253,6 +253,8 @@ sign-off command on signoff-3's routed database. The command's lines:
    FAIL  lvs          10 of 11 items passed  stale pending row only
    FAIL  routing      6 of 7 items passed    stale pending row only
    FAIL  rtl          5 of 6 items passed    3,901 of 9,060 registers unmatched
+   FAIL  drc          3 of 4 items passed    stale pending row only
+   FAIL  record       14 of 19 items passed  runs/signoff.csv holds signoff-1's figures
    PASS  lock, design, size, structure, equiv, antenna, placement, crossings, bench, grid,
          macros, corners, exceptions, constrained, clocks, sdc, power, coverage, ir, gatesim, mutants
 
@@ -266,8 +268,22 @@ passed 6 of 6 items in 166 s. ``make views-commit`` from signoff-4's views
 and ``signoff run --only rebuilt`` passed 4 of 4. ``make views-check`` on
 those views failed on 4 of 156 arcs (``scan_out[4]`` and ``scan_out[10]``
 clock to output at fast, up to 7.65 ps off STA for a tolerance of 5 ps).
-The DRC decks and the own checks had not ended when this record was
-written.
+DRC passed apart from its stale pending row, after 7,122 s of the run
+(``density was not checked``). The ``record`` check failed because
+``runs/signoff.csv`` still holds signoff-1's figures (setup -2.883 ns, power
+48.0 mW, against -0.112 ns and 46.8 mW here). The own checks after it:
+
+::
+
+   XPROP PASS 447 checks
+   worst register file to operand distance: 577.6 um (limit 600 um)
+   slow_1p08V_125C  8978 pins  insertion 2.610 ns  skew 0.887 ns  reg skew 0.863 ns
+   CLOCK TREE FAIL slow_1p08V_125C skew 0.887 ns over 0.6
+   SCAN SHIFT PASS (11 chains, 0 mismatches)
+   UTILIZATION PASS 54.2% of a 3276859 um2 core
+
+The whole ``make signoff`` took 9,013 s, most of it under the load of a
+second flow run.
 
 CI (run ci-4) was started in a clean clone of e621bc3 with an empty
 ``HOME`` while signoff-4's sign-off and signoff-6's ECO round ran, and was
