@@ -286,8 +286,8 @@ says otherwise. A record of each run is in the file named in the last column.
      - -0.286
      - -0.070
      - 0
-     - not ended
-     - 14 cells changed
+     - 0
+     - 1.291 mm2 of cells, 14 changed
      - closure.rst
    * - signoff-5
      - 966f55b
