@@ -17,6 +17,8 @@ bench:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out build/signoff_bench
 
 SIGNOFF_JOBS ?= 8
+# SIGNOFF_ARGS=--record renews runs/signoff.csv from the run
+SIGNOFF_ARGS ?=
 
 mutants:
 	signoff run $(SIGNOFF_CONFIG) --only mutants --out build/signoff_mutants -j $(SIGNOFF_JOBS)
@@ -29,7 +31,7 @@ coverage:
 # earlier one fails, and the target fails if any did.
 signoff: gds views
 	@status=0; \
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) || status=1; \
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) --no-print-directory xprop || status=1; \
 	$(MAKE) --no-print-directory distance DISTANCE_ODB=$(FLOW_BUILD)/final.odb || status=1; \
 	$(MAKE) --no-print-directory clock-tree || status=1; \
