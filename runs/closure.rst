@@ -230,7 +230,9 @@ are scan shift hops into ``SCD`` pins, the worst from
      - edits read off the extraction, then made without judging them:
        9 slow drivers buffered, 8 weak buffers sized up, 33 delay cells,
        15 port buffers
-     - see the sign-off results below
+     - the extraction after the round read +0.16 ns of setup and +0.04 ns
+       of hold; 65 cells changed, and detailed routing ended with no
+       violation after two antenna rounds
 
 Signoff-4 found, besides setup and hold, 8 slew misses at slow (worst
 2.704 ns at ``u_regfile/_4967_/B`` for 2.507) and 12 ports that meet logic
@@ -289,3 +291,56 @@ CI (run ci-4) was started in a clean clone of e621bc3 with an empty
 ``HOME`` while signoff-4's sign-off and signoff-6's ECO round ran, and was
 stopped after 34 minutes, with lock, design, bench and the early checks
 passed. It gives no time for the 20-minute aim.
+
+ECO round of signoff-6
+----------------------
+
+The round read its edits off the extraction of signoff-3's routed database
+and made them without timing them again:
+
+::
+
+   eco: read 33 hold endpoints, 107 setup path pins, 9 slow drivers, 15 unbuffered input ports
+   eco: buffered u_regfile/_0804_ after u_regfile/_4966_ (slew 2.704212 ns)
+   eco: g_lane[0].u_lane/fanout25875 sg13g2_buf_1 to sg13g2_buf_4
+   eco: delay cell in front of u_regfile/g_entry[25].entry_q[5]$_DFF_P_/SCD
+   eco: buffer at port scan_in[10]
+   eco: 65 cells changed, 94 wires removed
+
+The count of 15 "input ports" in the first line includes the five
+``scan_out`` ports, whose drivers are not buffers; the message names only
+inputs. Detailed routing of the changed nets and the trunk nets took 41
+minutes on a loaded machine and two antenna rounds (7 nets, 13 diodes), and
+ended with no violation. The round's own extraction:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - before the round
+     - after the round
+   * - worst setup slack, slow
+     - -0.11 ns
+     - +0.16 ns
+   * - setup TNS
+     - -0.28 ns
+     - 0.00 ns
+   * - worst hold slack
+     - -0.07 ns
+     - +0.04 ns
+
+The round ran inside ``make signoff`` at commit e621bc3. That make was
+stopped once the round and GDS were done, ``make views`` and
+``make views-commit`` were run, and ``make signoff SIGNOFF_ARGS=--record``
+at commit afb9814 then ran sign-off and the own checks on that database,
+with no stage run again.
+
+CI (runs ci-4 and ci-5)
+-----------------------
+
+Run ci-5 ran ``.ci/run`` in a clean clone of commit 0a5f544 with an empty
+``HOME``, beside signoff-6's views and sign-off on 8 cores, and passed in
+1,914 s (31.9 minutes). The top-level bench took 781 s of it before the flow
+started, and the mutants 1,061 s beside the flow. The aim is 20 minutes, and
+on this load the run gives no measure of it. Run ci-4, started earlier beside
+two flow runs, was stopped after 34 minutes.

@@ -329,3 +329,13 @@ says otherwise. A record of each run is in the file named in the last column.
      - \-
      - lock, design, bench and early checks passed
      - closure.rst
+   * - ci-5
+     - 0a5f544
+     - CI in a clean clone with an empty HOME, beside signoff-6's sign-off
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - passed in 1,914 s; bench 781 s, mutants 1,061 s
+     - closure.rst
