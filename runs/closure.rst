@@ -344,3 +344,46 @@ Run ci-5 ran ``.ci/run`` in a clean clone of commit 0a5f544 with an empty
 started, and the mutants 1,061 s beside the flow. The aim is 20 minutes, and
 on this load the run gives no measure of it. Run ci-4, started earlier beside
 two flow runs, was stopped after 34 minutes.
+
+Sign-off of signoff-6
+---------------------
+
+``make signoff SIGNOFF_ARGS=--record`` at commit afb9814 started sign-off at
+15:09 on the database of signoff-6's ECO round. When this record was
+written, at 3,818 s, every check but DRC had ended and passed:
+
+::
+
+   PASS  rebuilt      4 of 4      PASS  electrical   19 of 19
+   PASS  design       14 of 14    PASS  corners      12 of 12
+   PASS  size         2 of 2      PASS  slack        39 of 39
+   PASS  structure    6 of 6      PASS  antenna      1 of 1
+   PASS  equiv        6 of 6      PASS  routing      6 of 6
+   PASS  crossings    8 of 8      PASS  coverage     3 of 3
+   PASS  bench        16 of 16    PASS  grid         7 of 7
+   PASS  placement    3 of 3      PASS  macros       7 of 7
+   PASS  lvs          10 of 10    PASS  rtl          6 of 6
+   PASS  power        4 of 4      PASS  gatesim      24 of 24
+   PASS  parasitics   3 of 3      PASS  ir           2 of 2
+   PASS  clocks       16 of 16    PASS  constrained  19 of 19
+   PASS  exceptions   3 of 3      PASS  sdc          23 of 23
+   PASS  mutants      2 of 2
+
+The worst slacks in sign-off's reports are +0.078 ns of setup (slow, func)
+and +0.036 ns of hold (fast, func and shift). IR drop is 0.12% on VDD and
+0.09% on VSS. The own checks, run by hand on the same database beside it:
+
+::
+
+   XPROP PASS 447 checks
+   worst register file to operand distance: 577.6 um (limit 600 um)
+   slow_1p08V_125C  8978 pins  insertion 2.602 ns  skew 0.878 ns  reg skew 0.853 ns
+   CLOCK TREE FAIL slow_1p08V_125C skew 0.878 ns over 0.6
+   SCAN SHIFT PASS (11 chains, 0 mismatches)
+   UTILIZATION PASS 54.2% of a 3276859 um2 core
+   views_check: 156 arcs compared, worst difference 7.69 ps, tolerance 5 ps (FAIL, 4 arcs)
+
+The clock tree was held through every ECO round, so its skew is that of the
+tree stage. Its gate balancing left the gated branches up to 0.61 ns off the
+free registers' mean (``gate round 6: worst gate offset -0.610 ns`` in the
+tree log of signoff-3).

@@ -300,13 +300,13 @@ says otherwise. A record of each run is in the file named in the last column.
      - 173 cells changed
      - closure.rst
    * - signoff-6
-     - e621bc3
-     - ECO edits read off the extraction, GDS, sign-off
-     - running
-     - \-
-     - \-
+     - e621bc3, afb9814
+     - ECO edits read off the extraction, GDS, views, sign-off
+     - +0.078
      - 0
-     - \-
+     - +0.036
+     - 0
+     - running
      - 65 cells changed
      - closure.rst
    * - rtl-1
