@@ -7,11 +7,11 @@ the chip needs to know to place it, connect it, clock it and time it.
 
 The figures come from two databases, and neither is signed off
 (``README.rst``). The clock insertion table and the mean arrivals are from
-the views of run signoff-4 (commit a6a49b7), which ``views/`` holds. The
+the views of run signoff-6 (commit afb9814), which ``views/`` holds. The
 port timing table, the cells behind the pins, the supply figures and the
 scan shift result are from the views of run views-1 on the database of eco-3
 (commit cb0f152, ``runs/views.rst``), and were not taken again on
-signoff-4's.
+signoff-6's.
 
 Hand-off views
 --------------
@@ -144,7 +144,7 @@ Clocks
 ------
 
 The core clock's insertion from the ``core_clk`` pin to the registers, from
-the Liberty views of run signoff-4 (rise edge, no derate), and each clock's mean
+the Liberty views of run signoff-6 (rise edge, no derate), and each clock's mean
 register arrival, to which the port budgets count:
 
 .. list-table::
@@ -156,22 +156,23 @@ register arrival, to which the port budgets count:
      - ``core_clk`` mean arrival
      - ``ctrl_clk`` insertion min / max (mean)
    * - slow_1p08V_125C
-     - 1.538 / 2.383 ns
-     - 1.829 ns
+     - 1.539 / 2.375 ns
+     - 1.827 ns
      - 0.375 / 0.390 ns (0.381)
    * - typ_1p20V_25C
-     - 1.004 / 1.558 ns
-     - 1.202 ns
+     - 1.004 / 1.551 ns
+     - 1.201 ns
      - 0.243 / 0.258 ns (0.250)
    * - fast_1p32V_m40C
-     - 0.707 / 1.105 ns
+     - 0.707 / 1.104 ns
      - 0.845 ns
      - 0.169 / 0.186 ns (0.177)
 
 The minimum includes the SRAM clock pins, which the tree clocks ahead of the
 registers on purpose (specification, Memories). The own clock check gave
 1.818 ns insertion and 0.592 ns skew at slow on eco-3, against the caps of
-2.7 ns and 0.6 ns, and was not run on signoff-4's database.
+2.7 ns and 0.6 ns, and 2.602 ns and 0.878 ns on signoff-6's, which misses
+the skew cap (``signoff/pending``).
 
 * ``core_clk``, 120 MHz (8.33 ns), from the clock generator beside the front
   end. The sample port has 40% of the period, 3.332 ns, counted from the
@@ -180,16 +181,16 @@ registers on purpose (specification, Memories). The own clock check gave
   the other 60% (constraints, "sample port"; specification, Clocks). The
   chip's tree should therefore clock the decimator's launch flops at the
   block's mean register arrival, the chip's latency to the ``core_clk`` pin
-  plus 1.829 ns at slow, 1.202 ns at typ and 0.845 ns at fast; the
+  plus 1.827 ns at slow, 1.201 ns at typ and 0.845 ns at fast; the
   decimator's clock-to-output, logic and wire to the pins must then fit in
   3.332 ns less the chip's uncertainty. Balancing the tree only to the
   ``core_clk`` pin clocks those flops about 1.8 ns early at slow: setup gains,
   but the hold arcs of the sample port (up to 1.10 ns at slow and 0.55 ns at
-  fast after the clock at the pin, signoff-4) must then be met by the decimator's own
+  fast after the clock at the pin, signoff-4's views) must then be met by the decimator's own
   clock-to-output and wire. Give the chip's tree builder the Liberty's
   insertion for the block's clock pin, or balance the decimator's leaves by
   hand to the mean arrival.
-* With signoff-4's arcs, the sample port's setup needs the data at the pin
+* With signoff-4's views, the sample port's setup needs the data at the pin
   2.01 ns (slow) before the clock edge at the ``core_clk`` pin, before
   uncertainty and derates: from the mean arrival that leaves 8.33 - 2.01 -
   1.83 = 4.49 ns, against the 3.332 ns budget.
@@ -366,6 +367,6 @@ What was not checked at block level
   in the LEF; DRC and LVS of the block inside the chip.
 * The block itself is not signed off (setup at slow, hold at fast and typ,
   slew and scan port buffer misses; ``signoff/pending``).
-* ``views/`` holds the views of signoff-4: any later database needs
+* ``views/`` holds the views of signoff-6: any later database needs
   ``make views`` and ``make views-commit`` again, and the port timing table
   above is still that of views-1.
