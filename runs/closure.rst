@@ -387,3 +387,5 @@ The clock tree was held through every ECO round, so its skew is that of the
 tree stage. Its gate balancing left the gated branches up to 0.61 ns off the
 free registers' mean (``gate round 6: worst gate offset -0.610 ns`` in the
 tree log of signoff-3).
+
+DRC ended after 6299 s of the run (``PASS  drc 3 of 3 items passed``), and the run ended in SIGNOFF PASS.

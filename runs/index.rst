@@ -306,7 +306,7 @@ says otherwise. A record of each run is in the file named in the last column.
      - 0
      - +0.036
      - 0
-     - running
+     - 0
      - 65 cells changed
      - closure.rst
    * - rtl-1
