@@ -389,3 +389,7 @@ free registers' mean (``gate round 6: worst gate offset -0.610 ns`` in the
 tree log of signoff-3).
 
 DRC ended after 6299 s of the run (``PASS  drc 3 of 3 items passed``), and the run ended in SIGNOFF PASS.
+The run reported ``lock`` as not applicable, because its checkout lay
+outside the project's folder, where the locked limits are not found; the
+limits file it read is the one that passed ``lock`` (2 of 2) in signoff-4.
+``record`` was not applicable because the run wrote ``runs/signoff.csv``.
