@@ -117,7 +117,7 @@ foreach bterm [$block getBTerms] {
   if {!$buffered} { lappend unbuffered_ports [list [$bterm getName] [$net getName]] }
 }
 puts "eco: read [llength $hold_pins] hold endpoints, [llength [lsort -unique $setup_pins]] setup path pins,\
-  [llength $slow_drivers] slow drivers, [llength $unbuffered_ports] unbuffered input ports"
+  [llength $slow_drivers] slow drivers, [llength $unbuffered_ports] unbuffered ports"
 
 # Then change. Each slow driver gets a strong buffer at its output, which takes over the long wire.
 set count 0
