@@ -150,7 +150,7 @@ def main():
                          f"{arcs['max_clock_tree_path']['cell_rise'][0][0]:.3f}")
         lines += [f"   * - {corner}", f"     - {cells[0]}", f"     - {cells[1]}"]
 
-    lines += ["", f"Port timing from the Liberty views of run {run}: worst arc of each group in ns against the clock at",
+    lines += ["", ".. port-timing", "", f"Port timing from the Liberty views of run {run}: worst arc of each group in ns against the clock at",
               "the block's pin, no uncertainty or derate; setup / hold for inputs, clock to output at 20 fF for",
               "outputs, recovery for the resets.", "",
               ".. list-table::", "   :header-rows: 1", "   :widths: 28 10 31 31", "",
