@@ -233,6 +233,95 @@ These tree changes were tried on the tree alone and dropped:
   done before the balancing and at 2.658 ns (about 0.64 ns of skew) when
   done after it.
 
+Gate tree (runs cts-tap-1 to cts-gatetree-5)
+--------------------------------------------
+
+On the present placement the tree step of signoff-3 (and of the release run)
+left the registers from 2.255 to 3.104 ns on its own estimate, and sign-off's
+parasitics read 0.878 ns of skew on signoff-6's database. The branch report
+of that database, one register clock pin at a time on sign-off's parasitics
+at the slow corner, grouped by the clock gate above each pin, shows where:
+free registers and SRAM clocks from 1.724 to 2.427 ns (mean 1.968 ns), the
+earliest gated branches 0.11 ns ahead of that mean, and the latest ones
+behind it: ``g_lane[0].u_lane/g_gate[5]`` by 0.62 ns and sixteen register
+file entries by 0.25 to 0.50 ns.
+
+Their clock pins hang at the end of the builder's latency chains
+(``delaybuf_32`` to ``delaybuf_31``, 0.21 ns a stage), which balance its
+macro tree, the gates and the SRAMs, against the register tree. The builder
+counts a gate as a sink and not the branch below it, which takes 0.45 to
+0.75 ns at the slow corner (the gate about 0.26 ns, then three buffer
+levels). Every net of those chains carries eight loads, and the delay chains
+that the balancing rounds had built for single gates took the remaining taps
+on ``clkbuf_2_2_0``, so a late gate found no tap with room near the arrival
+it wanted (``gate round 6: worst gate offset -0.610 ns``).
+
+Runs on the placed database of signoff-3 (``stitch.odb``), the tree step
+alone on 4 threads, figures on the stage's own estimate:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 50 32
+
+   * - run
+     - change
+     - outcome
+   * - cts-tap-1
+     - a late gate with no tap gets a buffer of its own, fed from the latest
+       net up its chain with room
+     - stopped in round 5: taps on trunk nets slowed the register tree (free
+       mean 2.512 to 2.837 ns), worst gate +1.52 ns
+   * - cts-derate-1
+     - the builder's ``-delay_buffer_derate 0``
+     - stopped: the builder still inserted its 65 delay buffers
+       (``CTS-0036``), and the tree was the same
+   * - cts-tap-2
+     - taps only from nets that feed gates and SRAMs alone, once the rounds
+       settle
+     - 4 taps; 18 groups found no such net with room; registers 2.255 to
+       3.104 ns, as before
+   * - cts-attach-1
+     - a gate first takes a stage of an existing delay chain within 400 um
+     - stopped in round 4: 76 to 113 gates moved each round, and stages
+       loaded with up to eight gates went from 0.10 to 0.32 ns
+   * - cts-gatetree-1
+     - the gates leave the macro tree for a tree of their own: a root buffer
+       on the trunk net below the port, 4 region buffers and 32 group
+       buffers of up to eight gates that lie together, each group delayed to
+       the free register mean, then the rounds
+     - registers 2.264 to 2.886 ns; groups overshot (delay step taken as
+       0.10 ns, 0.12 to 0.13 ns in fact), 153 gates climbed back
+   * - cts-gatetree-2
+     - groups also by branch delay (spread of at most 0.08 ns in a group)
+     - stopped in round 5: gates climbed onto delay stages, which slowed to
+       0.25 ns, worst gate +0.955 ns
+   * - cts-gatetree-3
+     - gates no longer climb onto nets driven by a delay buffer; group
+       delays at a step of 0.14 ns, rounded down
+     - registers 2.264 to 2.736 ns, SRAM clocks from 2.178 ns: 0.558 ns
+       over registers and SRAMs; worst gate 0.176 ns late
+   * - cts-gatetree-4
+     - SRAM clocks, which come up to 0.1 ns early once the gates are off the
+       macro tree, take delay buffers back to their lead
+     - stopped: the delay buffer stood at the SRAM's origin, 0.39 ns of wire
+       from its clock pin, and bank 0's lead went to -0.037 ns
+   * - cts-gatetree-5
+     - delay buffers stand at the pin they delay
+     - registers 2.264 to 2.724 ns (mean 2.531 ns), SRAM clocks 2.199 to
+       2.290 ns (leads 0.241 to 0.332 ns): 0.525 ns over registers and
+       SRAMs; worst gate 0.166 ns late; 47 group delay buffers, 64 gates delayed in the rounds
+
+   * - cts-leaf-1
+     - before the gates, each leaf buffer of the register tree more than
+       0.08 ns off the free register mean climbs or takes delay buffers
+     - dropped: 210 leaf delays and 18 climbs in four rounds; the mean rose
+       from 2.521 to 2.594 ns while the late leaves (0.26 ns) found no tap;
+       registers 2.483 to 2.858 ns, but the SRAM clocks, delayed before,
+       stayed from 2.199 ns: 0.659 ns over both
+
+These figures rest on the stage's placement estimate, which read 0.85 ns
+where sign-off's parasitics read 0.878 ns on signoff-3's tree.
+
 Open items
 ----------
 
