@@ -322,6 +322,66 @@ alone on 4 threads, figures on the stage's own estimate:
 These figures rest on the stage's placement estimate, which read 0.85 ns
 where sign-off's parasitics read 0.878 ns on signoff-3's tree.
 
+The code of cts-gatetree-5 is on the branch ``next`` (commits b9e8c4a and
+df90759), outside release 1.0, whose tree step is signoff-3's.
+
+Routed (run skew1-route)
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+cts-gatetree-5's database went on through global route and detailed
+routing, by the stage scripts of ``next`` on 6 threads in a scratch folder
+(global route 495 s, detailed routing 10,386 s beside the release run), and
+its routed database was extracted and checked as sign-off's parasitics
+would give it (``checks/clock_tree.tcl``), without the ECO round:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - figure
+     - release-1.0 (before its ECO round)
+     - skew1-route
+   * - global route, after repair (estimate)
+     - -0.030 ns, no overflow
+     - -0.07 ns (rounded), no overflow
+   * - detailed routing
+     - 0 violations after two antenna rounds
+     - 0 violations after two antenna rounds
+   * - setup / hold at route, flow's extraction
+     - -0.11 / -0.07 ns
+     - +0.16 / -0.14 ns
+   * - skew over registers and SRAMs, slow
+     - 0.878 ns (final database)
+     - 0.850 ns
+   * - skew over registers alone, slow
+     - 0.853 ns
+     - 0.770 ns
+   * - insertion, slow
+     - 2.602 ns
+     - 2.534 ns
+
+::
+
+   slow_1p08V_125C    8978    2.534 ns 0.850 ns   1.956 ns 0.770 ns  612 none, 0 partly; clock nets 0 of 2688
+   typ_1p20V_25C      8978    1.712 ns 0.618 ns   1.276 ns 0.569 ns  612 none, 0 partly; clock nets 0 of 2688
+   fast_1p32V_m40C    8978    1.218 ns 0.446 ns   0.887 ns 0.436 ns  612 none, 0 partly; clock nets 0 of 2688
+   CLOCK TREE FAIL slow_1p08V_125C skew 0.850 ns over 0.6
+   CLOCK TREE FAIL typ_1p20V_25C skew 0.618 ns over 0.6
+
+The estimate had read 0.525 ns. Branch by branch on the extraction, the
+input FIFO gates came 0.20 to 0.24 ns ahead of the free register mean where
+the estimate had them within 0.05 ns, and seven register file entries
+(4, 7, 27, 31, 37, 41, 60) 0.42 to 0.52 ns behind it where it had them
+within 0.09 ns. On entry 37's path, the region buffer ``clock_gate_region_2``
+drives ten loads spread over about 500 um, and the first delay buffer of its
+group, 263 um from the region buffer, reads 0.47 ns where a stage takes 0.12
+to 0.17 ns. The gate tree's long region nets are thus what the estimate
+misjudges, and the late entries are also the hold misses at route (-0.14 ns
+at ``u_regfile/g_entry[4].entry_q[19]`` ``SCD``). Next steps, not taken:
+repeaters on the gate tree's nets above about 250 um, the region nets held
+to eight loads, and the clock wire estimate fitted to the extraction as
+corr-1 fitted the signal nets'.
+
 Open items
 ----------
 
