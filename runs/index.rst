@@ -339,3 +339,103 @@ says otherwise. A record of each run is in the file named in the last column.
      - \-
      - passed in 1,914 s; bench 781 s, mutants 1,061 s
      - closure.rst
+   * - release-1.0
+     - b3f76a4, a61ac83
+     - make signoff from a clean checkout: flow at b3f76a4 (same database as signoff-6), views and sign-off at a61ac83
+     - running
+     - 0
+     - running
+     - 0
+     - 0
+     - 65 ECO cells, as signoff-6
+     - release_1.0.rst
+   * - cts-tap-1
+     - e05d1f0
+     - tree step: taps for late gates from any net with room; stopped in round 5
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - worst gate +1.52 ns
+     - clock_tree.rst
+   * - cts-derate-1
+     - next
+     - tree step: builder with -delay_buffer_derate 0; stopped
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - 65 delay buffers as before
+     - clock_tree.rst
+   * - cts-tap-2
+     - next
+     - tree step: taps only from gate and SRAM nets, once
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - registers 2.255 to 3.104 ns
+     - clock_tree.rst
+   * - cts-attach-1
+     - next
+     - tree step: gates take stages of delay chains; stopped in round 4
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - worst gate -1.05 ns
+     - clock_tree.rst
+   * - cts-gatetree-1 to -4
+     - next
+     - tree step: a tree of the gates' own, four variants
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - 0.558 ns at best (-3), estimate
+     - clock_tree.rst
+   * - cts-gatetree-5
+     - df90759
+     - tree step: gate tree, delay buffers at their pins
+     - -0.01
+     - -0.02
+     - +0.07
+     - \-
+     - \-
+     - 0.525 ns over registers and SRAMs, estimate
+     - clock_tree.rst
+   * - cts-leaf-1
+     - next
+     - tree step: register tree leaves balanced too; dropped
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - 0.659 ns, estimate
+     - clock_tree.rst
+   * - skew1-route
+     - df90759
+     - cts-gatetree-5 through global and detailed routing, no ECO round
+     - +0.16
+     - \-
+     - -0.14
+     - 0
+     - 0
+     - skew 0.850 ns extracted
+     - clock_tree.rst
+   * - stitch-1
+     - f5cf35f
+     - stitch stage with a buffer at each scan output pin
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - 11 pin buffers, chains unchanged
+     - release_1.0.rst
