@@ -5,13 +5,12 @@ Fescue-RDP is delivered as one hard macro, ``fescue_rdp``, for the southwest
 corner of the SoC beside the RF front end and decimator. This note lists what
 the chip needs to know to place it, connect it, clock it and time it.
 
-The figures come from two databases, and neither is signed off
-(``README.rst``). The clock insertion table and the mean arrivals are from
-the views of run signoff-6 (commit afb9814), which ``views/`` holds. The
-port timing table, the cells behind the pins, the supply figures and the
-scan shift result are from the views of run views-1 on the database of eco-3
-(commit cb0f152, ``runs/views.rst``), and were not taken again on
-signoff-6's.
+The figures come from run release-1.0, ``make signoff`` and ``make views``
+from a clean checkout of commit b3f76a4, release 1.0, whose views
+``views/`` holds (``runs/release_1.0.rst``). The block is not signed off: its
+clock skew and the views check miss the project's own limits
+(``README.rst``). The clock insertion and port timing tables are generated
+from ``views/`` by ``doc/gen_integration_tables.py``.
 
 Hand-off views
 --------------
@@ -132,47 +131,30 @@ Supplies and power grid
   block; the block's TopMetal1 straps are the only TopMetal1 shapes, and the
   LEF obstructs TopMetal1 between them.
 * The static drop limit inside the block is 3% on each rail; the chip's own
-  drop to the straps comes on top of it. Sign-off measured 0.114% (1.37 mV)
-  in signoff-2 (0.115% in signoff-1) with every strap as a source, so the
-  block uses about a twenty-sixth of its share. With the chip's real feed
+  drop to the straps comes on top of it. Sign-off measured 0.12% on VDD and
+  0.09% on VSS in release-1.0 with every strap as a source, so the block
+  uses about a twenty-fifth of its share. With the chip's real feed
   points, only through the TopMetal2 crossings, the block's drop will be
   somewhat higher; that was not analysed here.
-* Workload power 48.1 mW (signoff-2; 48.0 mW in signoff-1), of which the clock network is 18.7 mW, the SRAMs 0.22 mW and
-  leakage 0.02 mW.
+* Workload power 46.8 mW at the typical corner (sign-off's power check,
+  release-1.0), of which the clock buffers and clock gates take 17.2 mW, the registers 19.6 mW,
+  the SRAMs 0.22 mW and leakage 0.02 mW (summed by cell from the check's
+  instance list).
 
 Clocks
 ------
 
-The core clock's insertion from the ``core_clk`` pin to the registers, from
-the Liberty views of run signoff-6 (rise edge, no derate), and each clock's mean
-register arrival, to which the port budgets count:
+.. include:: integration_tables.inc
+   :end-before: .. port-timing
 
-.. list-table::
-   :header-rows: 1
-   :widths: 22 26 26 26
-
-   * - corner
-     - ``core_clk`` insertion min / max
-     - ``core_clk`` mean arrival
-     - ``ctrl_clk`` insertion min / max (mean)
-   * - slow_1p08V_125C
-     - 1.539 / 2.375 ns
-     - 1.827 ns
-     - 0.375 / 0.390 ns (0.381)
-   * - typ_1p20V_25C
-     - 1.004 / 1.551 ns
-     - 1.201 ns
-     - 0.243 / 0.258 ns (0.250)
-   * - fast_1p32V_m40C
-     - 0.707 / 1.104 ns
-     - 0.845 ns
-     - 0.169 / 0.186 ns (0.177)
+The core clock's mean register arrival, to which the port budgets count, from
+the views of release-1.0 (``fescue_rdp_interface.sdc``): 1.827 ns at slow, 1.201 ns at typ and 0.845 ns at fast (``ctrl_clk``: 0.381, 0.250 and 0.177 ns).
 
 The minimum includes the SRAM clock pins, which the tree clocks ahead of the
 registers on purpose (specification, Memories). The own clock check gave
-1.818 ns insertion and 0.592 ns skew at slow on eco-3, against the caps of
-2.7 ns and 0.6 ns, and 2.602 ns and 0.878 ns on signoff-6's, which misses
-the skew cap (``signoff/pending``).
+2.602 ns insertion and 0.878 ns skew at slow on release-1.0's database,
+against the caps of 2.7 ns and 0.6 ns, which misses the skew cap
+(``signoff/pending``).
 
 * ``core_clk``, 120 MHz (8.33 ns), from the clock generator beside the front
   end. The sample port has 40% of the period, 3.332 ns, counted from the
@@ -181,19 +163,20 @@ the skew cap (``signoff/pending``).
   the other 60% (constraints, "sample port"; specification, Clocks). The
   chip's tree should therefore clock the decimator's launch flops at the
   block's mean register arrival, the chip's latency to the ``core_clk`` pin
-  plus 1.827 ns at slow, 1.201 ns at typ and 0.845 ns at fast; the
+  plus the mean arrival above at each corner; the
   decimator's clock-to-output, logic and wire to the pins must then fit in
   3.332 ns less the chip's uncertainty. Balancing the tree only to the
   ``core_clk`` pin clocks those flops about 1.8 ns early at slow: setup gains,
-  but the hold arcs of the sample port (up to 1.10 ns at slow and 0.55 ns at
-  fast after the clock at the pin, signoff-4's views) must then be met by the decimator's own
+  but the hold arcs of the sample port (up to 1.103 ns at slow and
+  0.551 ns at fast after the clock at the pin) must then be met by the
+  decimator's own
   clock-to-output and wire. Give the chip's tree builder the Liberty's
   insertion for the block's clock pin, or balance the decimator's leaves by
   hand to the mean arrival.
-* With signoff-4's views, the sample port's setup needs the data at the pin
-  2.01 ns (slow) before the clock edge at the ``core_clk`` pin, before
-  uncertainty and derates: from the mean arrival that leaves 8.33 - 2.01 -
-  1.83 = 4.49 ns, against the 3.332 ns budget.
+* The sample port's setup needs the data at the pin 2.025 ns (slow)
+  before the clock edge at the ``core_clk`` pin, before uncertainty and
+  derates: from the mean arrival that leaves 8.33 - 2.025 - 1.827 =
+  4.478 ns, against the 3.332 ns budget.
 * ``ctrl_clk``, 50 MHz (20 ns), north edge, asynchronous to ``core_clk``;
   the register port's budgets are 45% of its period each way. Its tree is
   short (0.37 ns at slow).
@@ -206,66 +189,10 @@ the skew cap (``signoff/pending``).
 Port timing in the Liberty views
 --------------------------------
 
-Worst arc of each group, in ns against the clock at the block's pin, no
-uncertainty or derate; clock to output at 20 fF. A negative hold means the
-data may change before the clock edge.
+.. include:: integration_tables.inc
+   :start-after: .. port-timing
 
-.. list-table::
-   :header-rows: 1
-   :widths: 22 14 32 32
-
-   * - ports
-     - clock
-     - slow: setup / hold or clock to output
-     - fast: setup / hold or clock to output
-   * - ``smp_*``
-     - core
-     - 2.583 / 0.801
-     - 0.797 / 0.411
-   * - ``txp_*`` inputs
-     - core
-     - 2.127 / 0.843
-     - 0.693 / 0.412
-   * - ``txp_ready``
-     - core
-     - 2.552
-     - 1.048
-   * - ``map_tready``
-     - core
-     - 1.408 / 0.782
-     - 0.450 / 0.408
-   * - ``map_*`` outputs
-     - core
-     - 4.681
-     - 1.909
-   * - ``reg_*`` inputs
-     - ctrl
-     - 2.129 / -0.095
-     - 0.832 / -0.024
-   * - ``reg_ack``, ``reg_rdata``
-     - ctrl
-     - 1.052
-     - 0.445
-   * - ``scan_in[0:9]`` / ``[10]``
-     - core / ctrl
-     - 0.957 / 0.468; 0.825 / -0.626
-     - 0.216 / 0.291; 0.246 / -0.170
-   * - ``scan_out[0:9]`` / ``[10]``
-     - core / ctrl
-     - 3.566; 1.760
-     - 1.437; 0.678
-   * - ``scan_en``
-     - core; ctrl
-     - 5.688 / -1.086; 4.121 / -2.817
-     - 1.805 / -0.213; 1.432 / -0.926
-   * - ``scan_mode``
-     - core; ctrl
-     - 4.983 / -1.067; 3.852 / -0.128
-     - 1.612 / -0.154; 1.258 / -0.045
-   * - ``core_rst_n``, ``ctrl_rst_n``
-     - own clock
-     - recovery -0.918, 0.030
-     - recovery -0.473, -0.011
+A negative hold means the data may change before the clock edge.
 
 ``scan_en`` and ``scan_mode`` are held by case analysis in the functional
 SDC, so their arcs come from the same session with that case analysis taken
@@ -315,7 +242,7 @@ Scan
 
 Eleven chains, 9,060 flops, shifted with ``scan_en`` and ``scan_mode`` high
 and both clocks at 40 ns (25 MHz), each on the rising edge of its clock
-(``fescue_rdp_scan_chains.txt``, from the stitch stage of eco-3's flow):
+(``fescue_rdp_scan_chains.txt``, from the stitch stage of release-1.0):
 
 .. list-table::
    :header-rows: 1
@@ -334,7 +261,8 @@ and both clocks at 40 ns (25 MHz), each on the rising edge of its clock
      - ``scan_in[10]`` to ``scan_out[10]``
      - 82 flops
 
-Every chain shifted on the final netlist of eco-3 (own scan shift check).
+Every chain shifted on the final netlist of release-1.0 (own scan shift
+check).
 The scan ports are on the west edge beside ``core_clk``.
 
 Keep-outs and routing layers
@@ -365,8 +293,7 @@ What was not checked at block level
   every strap), dynamic drop, and electromigration at the straps' vias.
 * Antennas on chip wires into the block's pins beyond the pins' gate areas
   in the LEF; DRC and LVS of the block inside the chip.
-* The block itself is not signed off (setup at slow, hold at fast and typ,
-  slew and scan port buffer misses; ``signoff/pending``).
-* ``views/`` holds the views of signoff-6: any later database needs
-  ``make views`` and ``make views-commit`` again, and the port timing table
-  above is still that of views-1.
+* The block itself is not signed off: sign-off passed, and the clock skew
+  and the views check miss (``signoff/pending``).
+* ``views/`` holds the views of release-1.0: any later database needs
+  ``make views``, ``make views-commit`` and the table generator again.
