@@ -6,8 +6,9 @@ corner of the SoC beside the RF front end and decimator. This note lists what
 the chip needs to know to place it, connect it, clock it and time it.
 
 The figures come from run release-1.0, ``make signoff`` and ``make views``
-from a clean checkout of commit b3f76a4, release 1.0, whose views
-``views/`` holds (``runs/release_1.0.rst``). The block is not signed off: its
+from a clean checkout: the flow of commit b3f76a4, the views and sign-off
+of commit a61ac83, release 1.0, whose views ``views/`` holds
+(``runs/release_1.0.rst``). The block is not signed off: its
 clock skew and the views check miss the project's own limits
 (``README.rst``). The clock insertion and port timing tables are generated
 from ``views/`` by ``doc/gen_integration_tables.py``.
