@@ -341,10 +341,10 @@ says otherwise. A record of each run is in the file named in the last column.
      - closure.rst
    * - release-1.0
      - b3f76a4, a61ac83
-     - make signoff from a clean checkout: flow at b3f76a4 (same database as signoff-6), views and sign-off at a61ac83
-     - running
+     - make signoff from a clean checkout: flow at b3f76a4 (same database as signoff-6), views and sign-off at a61ac83; SIGNOFF PASS
+     - +0.078
      - 0
-     - running
+     - +0.036
      - 0
      - 0
      - 65 ECO cells, as signoff-6

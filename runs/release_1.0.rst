@@ -60,14 +60,43 @@ rebuilt only the LEF and the Liberty files' last step, and ran no flow stage
 again. Release 1.0 is therefore a61ac83, whose flow a clean checkout
 reproduces.
 
-Sign-off at a61ac83 started at 22:03.
+``make signoff`` at a61ac83 took 5,312 s (22:03 to 23:31): sign-off's DRC
+ended last, at 5,059 s, and the own checks followed. ``make views`` then
+found every view up to date (2 s), and ``make views-check`` took 81 s.
 
 Sign-off
 --------
 
-Sign-off was still running when this record was first committed; at that
-point lock, rebuilt (4 of 4), design, size, structure, antenna and LVS had
-passed. The record is completed from its end.
+``signoff run signoff/fescue_rdp.toml -j 8 --record`` at a61ac83:
+
+.. code-block:: none
+
+   PASS  lock         2 of 2      PASS  clocks       16 of 16
+   PASS  rebuilt      4 of 4      PASS  exceptions   3 of 3
+   PASS  design       14 of 14    PASS  sdc          23 of 23
+   PASS  size         2 of 2      PASS  placement    3 of 3
+   PASS  structure    6 of 6      PASS  power        4 of 4
+   PASS  antenna      1 of 1      PASS  bench        16 of 16
+   PASS  lvs          10 of 10    PASS  routing      6 of 6
+   PASS  grid         7 of 7      PASS  macros       7 of 7
+   PASS  parasitics   3 of 3      PASS  equiv        6 of 6
+   PASS  electrical   19 of 19    PASS  crossings    8 of 8
+   PASS  slack        39 of 39    PASS  ir           2 of 2
+   PASS  corners      12 of 12    PASS  gatesim      24 of 24
+   PASS  constrained  19 of 19    PASS  coverage     3 of 3
+   PASS  rtl          6 of 6      PASS  mutants      2 of 2
+   PASS  drc          3 of 3      PASS  goals        3 of 3
+   N/A   frozen, levels, faults, record
+   figures: bench_frame_cycles=15360 bench_input_overflows=0 synth_cells=53367 die_area_um2=3.3574e+06
+            power_mw=46.82 period_ns=8.33 setup_slack_ns=0.077971 hold_slack_ns=0.035769 timed_endpoints=40770
+            exceptions=16 excepted_endpoints=4034
+   SIGNOFF PASS fescue_rdp: 30 passed; not applicable: frozen, levels, faults, record
+
+``record`` wrote its 17 figures to ``runs/signoff.csv``, which came out
+equal to the committed file (signoff-6's), so the checkout stayed clean.
+Setup is +0.078 ns (slow, func), hold +0.036 ns (fast), the workload power
+46.82 mW at the typical corner, and the static drop 0.12% on VDD and 0.09%
+on VSS.
 
 Own checks
 ----------
@@ -75,7 +104,10 @@ Own checks
 The own checks ran on the release database twice: by hand, beside
 sign-off, from the checkout's scripts with their output in a scratch folder
 (figures below), and then by ``make signoff`` after sign-off
-(not yet run when this record was first committed).
+(the same figures: ``XPROP PASS 447 checks``, ``DISTANCE PASS``, ``CLOCK
+TREE FAIL slow_1p08V_125C skew 0.878 ns over 0.6``, ``SCAN SHIFT PASS``,
+``UTILIZATION PASS 54.2%``, and ``make views-check`` with the same four
+problems).
 
 .. code-block:: none
 
