@@ -501,6 +501,31 @@ trim moves the clock by up to 0.18 ns. What is left to try: a second round
 ECO round's setup repair, so that no launching register blocks it, and a
 trim that leaves the clock trunk's route alone.
 
+Builder without delay buffers (run skew-derate-1)
+-------------------------------------------------
+
+The builder's own latency balancing strings the clock gates and SRAMs on
+chains of delay buffers (``delaynet_*``), and the latest registers of
+release-1.0 hang at the end of one of them. Run skew-derate-1 (commit
+f9a5436 with ``-delay_buffer_derate 0.0`` added to
+``clock_tree_synthesis`` in ``flow/cts.tcl``, 4 threads, a clone of its
+own, to global route) was to leave that balancing to the tree step's own
+rounds. The builder ignored the option: its log again reads
+
+.. code-block:: none
+
+   [INFO CTS-0036]  inserted 65 delay buffers
+   gate round 6: free register mean 2.512 ns, worst gate offset -0.610 ns, 0 moved up, 0 delayed, delay step 0.122 ns
+   core_clk registers 2.255 to 3.104 ns, mean 2.575 ns
+
+and its tree and global-route databases are byte for byte those of run
+release-1.2 (8 threads), so the option changes nothing in this version and
+the run gives no new figure. It shows two things: the stages up to global
+route repeat exactly at 4 and 8 threads, and the tree step's rounds end
+with one gate 0.610 ns late that neither climbs nor takes a delay, which is
+the late end of the window. Taking that gate's branch off its latency chain
+was not tried.
+
 Open items
 ----------
 

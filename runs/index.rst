@@ -489,3 +489,13 @@ says otherwise. A record of each run is in the file named in the last column.
      - \-
      - 532 cells; sign-off's slack check PASS, setup +0.092, hold +0.101 (only that check)
      - release_1.1.rst
+   * - skew-derate-1
+     - f9a5436 with one option
+     - tree and global route, builder's delay buffers off (``-delay_buffer_derate 0.0``)
+     - \-
+     - \-
+     - \-
+     - 0
+     - \-
+     - option ignored: 65 delay buffers again, databases equal to release-1.2's
+     - clock_tree.rst
