@@ -7,11 +7,14 @@ the chip needs to know to place it, connect it, clock it and time it.
 
 The figures come from run release-1.0, ``make signoff`` and ``make views``
 from a clean checkout: the flow of commit b3f76a4, the views and sign-off
-of commit a61ac83, release 1.0, whose views ``views/`` holds
+of commit a61ac83, release 1.0, whose views stand at tag ``v1.0``
 (``runs/release_1.0.rst``). The block is not signed off: its
 clock skew and the views check miss the project's own limits
 (``README.rst``). The clock insertion and port timing tables are generated
-from ``views/`` by ``doc/gen_integration_tables.py``.
+from ``views/`` by ``doc/gen_integration_tables.py``; ``views/`` now holds
+the views of run release-1.2, whose database failed sign-off's
+``electrical`` check and is no release (``runs/release_1.2.rst``), so the
+tables name that run. Release 1.0's tables are those at tag ``v1.0``.
 
 Hand-off views
 --------------
@@ -296,5 +299,5 @@ What was not checked at block level
   in the LEF; DRC and LVS of the block inside the chip.
 * The block itself is not signed off: sign-off passed, and the clock skew
   and the views check miss (``signoff/pending``).
-* ``views/`` holds the views of release-1.0: any later database needs
+* ``views/`` holds the views of run release-1.2, not a release: any later database needs
   ``make views``, ``make views-commit`` and the table generator again.

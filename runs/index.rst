@@ -499,3 +499,13 @@ says otherwise. A record of each run is in the file named in the last column.
      - \-
      - option ignored: 65 delay buffers again, databases equal to release-1.2's
      - clock_tree.rst
+   * - release-1.2
+     - f9a5436 (flow of 7930ab3), bfb7915
+     - flow from a clean checkout to GDS, views, ``make signoff``, views check
+     - +0.092
+     - 0
+     - +0.101
+     - 0
+     - 0
+     - SIGNOFF FAIL (electrical: slew at 12 SRAM data pins, 1.293 ns); skew 0.894 ns; views check PASS (1.59 ps)
+     - release_1.2.rst
