@@ -99,9 +99,13 @@ The 12 pins are data inputs of bank 0's SRAM. The ECO round's log shows
 that, to lift their hold slack to the 0.12 ns target, it put delay cells in
 front of bank 0's ``A_ADDR`` and ``A_DIN`` pins, and the round judges the
 slew only at the drivers it reads as slow before its edits, not at the
-pins behind its new cells. Which cell drives each of the 12 pins, where it
-was legalized and why its slew reaches 1.29 ns was not traced in this
-session. Trial eco-12 had run only the slack check, so this miss was first
+pins behind its new cells. A query of the final database on four of the
+pins (``A_DIN[20]``, ``[21]``, ``[26]``, ``[29]``) found each driven by its
+own ``sg13g2_dlygate4sd3_1`` (``eco_hold_*``) that stands at x 507 to
+516 um, y 19 to 26 um, while the pins lie at x 850 to 951 um, y 202 um: the
+delay cell sits at the driving register's end, and its weak output drives
+some 500 to 630 um of wire to the pin. The other eight pins were not
+queried. Trial eco-12 had run only the slack check, so this miss was first
 seen here.
 
 Own checks, on the same build:
@@ -127,9 +131,10 @@ What is open
 
 * Slew at bank 0's SRAM data inputs after the ECO round with the 0.12 ns
   hold target (12 pins, 1.293 ns against 0.595 ns at slow). The fix
-  belongs in the ECO round: judge the slew at each pin behind a new delay
-  cell and size or place that cell for the wire it drives, then run the
-  round again on this run's routed database and sign off.
+  belongs in the ECO round: place a delay cell in front of a long net at
+  the load's end, or buffer the net behind it, and judge the slew at each
+  pin behind a new cell; then run the round again on this run's routed
+  database and sign off. Not done in this run.
 * The clock skew: 0.894 ns at slow against 0.6 ns (``runs/clock_tree.rst``).
 * ``signoff run --release``: not run, since ``signoff/pending`` is not
   empty.
