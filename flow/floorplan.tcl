@@ -93,12 +93,19 @@ foreach term [$block getBTerms] {
 }
 
 # REGIONS
-# The register file sits in a fence about the centre of the band, with the operand registers at its centre. Its four
-# classes take a quadrant each, and within a quadrant every bit of the class's sixteen entries stays together, so
-# each 16:1 read select and each write data net is local and only the class word crosses to the centre. The placer
-# keeps a region's cells within its bounding box alone, so a quadrant is cut into rectangles, one region each: a box
-# beside the lanes' select boxes, then bands of sixteen rows, each as wide as the diamond of regfile_fence_radius allows
-# at its outer edge, down to band_min_width. Bits go to the boxes in proportion to their area.
+# The register file sits in a fence about the centre of the band, with the operand registers at its centre and the
+# lanes' selects in a box on each side of them, bits 0 to 15 to the west and 16 to 31 to the east. Classes 0 and 1
+# take the north half and classes 2 and 3 the south, and each quadrant holds the bits of its side for the two
+# classes of its half, so no class word crosses the centre. Every bit of one class's sixteen entries stays in one
+# box with its 16:1 read select. The read and route select registers of a half sit in a box on the centre line,
+# between the operand registers and the fence.
+#
+# A read path runs from a storage flop or a select register through the 16:1 select, a lane select and the
+# operand register, and the Manhattan extent of its pins is limited to regfile_distance. Within a quadrant's box
+# whose far corner is (x, y) from the centre, that extent is at most x + max(y, select top) + operand_half_width +
+# select_half_height, so each box ends where this reaches the limit. The placer keeps a region's cells within its
+# bounding box alone, so a quadrant is cut into rectangles, one region each: a box beside the select box, then bands
+# of sixteen rows, each kept while it is at least band_min_width wide. Bits go to the boxes in proportion to area.
 set site_width 0.48
 set row_height 3.78
 set band_height [expr {16 * $row_height}]
@@ -111,7 +118,6 @@ set centre_y [expr {$core_y0 + round((($band_y0 + $band_y1) / 2.0 - $core_y0) / 
 proc sites {microns} { return [expr {floor($microns / $::site_width + 1e-6) * $::site_width}] }
 
 if {$operand_half_width + $operand_half_height > $operand_radius} { error "operand rectangle reaches beyond $operand_radius um" }
-if {$regfile_fence_radius + $operand_radius > $regfile_distance} { error "fence and operand region exceed $regfile_distance um" }
 set operand_region [odb::dbRegion_create $block operand_region]
 $operand_region setRegionType EXCLUSIVE
 odb::dbBox_create $operand_region [dbu [expr {$centre_x - $operand_half_width}]] [dbu [expr {$centre_y - $operand_half_height}]] \
@@ -119,24 +125,23 @@ odb::dbBox_create $operand_region [dbu [expr {$centre_x - $operand_half_width}]]
 
 # Boxes of one quadrant as {x_near x_far y_near y_far}, offsets from the centre.
 set select_x_far [expr {$operand_half_width + $select_width}]
-set quadrant_boxes [list [list $select_x_far [sites [expr {$regfile_fence_radius - $select_half_height}]] 0.0 $select_half_height]]
-for {set y $select_half_height} {$regfile_fence_radius - $y - $band_height >= $band_min_width} {set y [expr {$y + $band_height}]} {
-  set y_far [expr {$y + $band_height}]
-  lappend quadrant_boxes [list 0.0 [sites [expr {$regfile_fence_radius - $y_far}]] $y $y_far]
+set select_top [expr {$select_half_height + $band_height}]
+set reach [expr {$regfile_distance - $operand_half_width - $select_half_height}]
+if {$reach > $regfile_fence_radius + 0.01} { error "fence radius $regfile_fence_radius um is below the read path's reach $reach um" }
+set quadrant_boxes {}
+set x_near $select_x_far
+set y_near 0.0
+set y_far $select_half_height
+while {1} {
+  set x_far [sites [expr {$reach - max($y_far, $select_top)}]]
+  if {$x_far - $x_near < $band_min_width} break
+  lappend quadrant_boxes [list $x_near $x_far $y_near $y_far]
+  set x_near [expr {$y_far < $select_top - 1e-6 ? $operand_half_width : 0.0}]
+  set y_near $y_far
+  set y_far [expr {$y_far + $band_height}]
 }
 set box_areas [lmap box $quadrant_boxes {lassign $box x0 x1 y0 y1; expr {($x1 - $x0) * ($y1 - $y0)}}]
 set quadrant_area [tcl::mathop::+ {*}$box_areas]
-
-# Bits of each box, by area.
-set box_bits {}
-set first 0
-set covered 0.0
-foreach area $box_areas {
-  set covered [expr {$covered + $area}]
-  set last [expr {round(32 * $covered / $quadrant_area) - 1}]
-  lappend box_bits [list $first $last]
-  set first [expr {$last + 1}]
-}
 
 # Class of an address, as the register file's class_of: the parities of bits 4:0 and of bit 5 with bits 4:1.
 proc class_of {address} {
@@ -146,22 +151,49 @@ proc class_of {address} {
   for {set bit 1} {$bit < 5} {incr bit} { set middle [expr {$middle ^ (($address >> $bit) & 1)}] }
   return [expr {($low << 1) | ((($address >> 5) & 1) ^ $middle)}]
 }
+proc half_of {class} { return [expr {$class < 2 ? "north" : "south"}] }
+proc side_of {class} { return [expr {$class % 2 ? "east" : "west"}] }
 
-# Classes 0 to 3 take the northwest, northeast, southwest and southeast quadrants.
-set class_groups [dict create]
-foreach class {0 1 2 3} sign_x {-1 1 -1 1} sign_y {1 1 -1 -1} {
-  foreach box $quadrant_boxes bits $box_bits index [lrange {0 1 2 3 4 5 6 7 8 9 10 11} 0 [expr {[llength $quadrant_boxes] - 1}]] {
-    lassign $box x_near x_far y_near y_far
-    set xs [lsort -real [list [expr {$centre_x + $sign_x * $x_near}] [expr {$centre_x + $sign_x * $x_far}]]]
-    set ys [lsort -real [list [expr {$centre_y + $sign_y * $y_near}] [expr {$centre_y + $sign_y * $y_far}]]]
-    set region [odb::dbRegion_create $block regfile_c${class}_b$index]
-    $region setRegionType INCLUSIVE
-    odb::dbBox_create $region [dbu [lindex $xs 0]] [dbu [lindex $ys 0]] [dbu [lindex $xs 1]] [dbu [lindex $ys 1]]
-    dict set class_groups $class $index [list [odb::dbGroup_create $region regfile_c${class}_b${index}_group] {*}$bits]
+# Quadrant boxes take each bit of both classes in turn, lowest bits beside the select box.
+set bit_groups [dict create]
+set box_slots {}
+foreach half {north south} sign_y {1 -1} classes {{0 1} {2 3}} {
+  foreach side {west east} sign_x {-1 1} first_bit {0 16} {
+    set slots {}
+    for {set bit $first_bit} {$bit < $first_bit + 16} {incr bit} {
+      foreach class $classes { lappend slots [list $class $bit] }
+    }
+    set first 0
+    set covered 0.0
+    foreach box $quadrant_boxes area $box_areas index [lrange {0 1 2 3 4 5 6 7 8 9 10 11} 0 [expr {[llength $quadrant_boxes] - 1}]] {
+      lassign $box x_near x_far y_near y_far
+      set xs [lsort -real [list [expr {$centre_x + $sign_x * $x_near}] [expr {$centre_x + $sign_x * $x_far}]]]
+      set ys [lsort -real [list [expr {$centre_y + $sign_y * $y_near}] [expr {$centre_y + $sign_y * $y_far}]]]
+      set region [odb::dbRegion_create $block regfile_${half}_${side}_b$index]
+      $region setRegionType INCLUSIVE
+      odb::dbBox_create $region [dbu [lindex $xs 0]] [dbu [lindex $ys 0]] [dbu [lindex $xs 1]] [dbu [lindex $ys 1]]
+      set group [odb::dbGroup_create $region regfile_${half}_${side}_b${index}_group]
+      set covered [expr {$covered + $area}]
+      set last [expr {round([llength $slots] * $covered / $quadrant_area) - 1}]
+      foreach slot [lrange $slots $first $last] { dict set bit_groups $slot $group }
+      if {$half eq "north" && $side eq "west"} { lappend box_slots [expr {$last - $first + 1}] }
+      set first [expr {$last + 1}]
+    }
   }
 }
-puts [format "register file fence: %d boxes a quadrant, %.0f um2 a quadrant, bits by box %s" \
-  [llength $quadrant_boxes] $quadrant_area $box_bits]
+
+# Select registers of a half, on the centre line beyond the operand registers.
+set select_register_groups [dict create]
+foreach half {north south} sign_y {1 -1} {
+  set ys [lsort -real [list [expr {$centre_y + $sign_y * $operand_half_height}] [expr {$centre_y + $sign_y * $select_top}]]]
+  set region [odb::dbRegion_create $block regfile_${half}_select]
+  $region setRegionType INCLUSIVE
+  odb::dbBox_create $region [dbu [expr {$centre_x - $operand_half_width}]] [dbu [lindex $ys 0]] \
+    [dbu [expr {$centre_x + $operand_half_width}]] [dbu [lindex $ys 1]]
+  dict set select_register_groups $half [odb::dbGroup_create $region regfile_${half}_select_group]
+}
+puts [format "register file fence: %d boxes a quadrant, %.0f um2 a quadrant, reach %.2f um, class bits by box %s" \
+  [llength $quadrant_boxes] $quadrant_area $reach $box_slots]
 
 # Each flop goes with the tie cell that holds its reset pin high, so the placer keeps the tie beside it.
 proc with_tie {inst} {
@@ -175,38 +207,40 @@ proc with_tie {inst} {
   return $cells
 }
 
-proc box_group {class bit} {
-  foreach {index entry} [dict get $::class_groups $class] {
-    lassign $entry group first last
-    if {$bit >= $first && $bit <= $last} { return $group }
-  }
-  error "bit $bit of class $class has no box"
+# Storage flops go to the box of their class and bit. The read selects and routes, and the entries' clock gates, go
+# to the select register box of their half. The write selects and routes and the clash monitors, which no read path
+# passes, join the second box of the class's quadrant.
+set write_groups [dict create]
+foreach class {0 1 2 3} {
+  set half [half_of $class]
+  set side [side_of $class]
+  dict set write_groups $class [[$block findRegion regfile_${half}_${side}_b1] getGroups]
 }
-
-# Storage flops go to the box of their class and bit. Control flops (selects, routes and the clash monitors) and the
-# entries' clock gates join the first band of the class that they serve.
 set placed 0
 foreach inst [regfile_flops $block] {
   set name [string map {\\ {}} [$inst getName]]
   if {[regexp {g_entry\[(\d+)\]\.entry_q\[(\d+)\]} $name -> entry bit]} {
-    set group [box_group [class_of $entry] $bit]
+    set group [dict get $bit_groups [list [class_of $entry] $bit]]
   } elseif {[regexp {read_select\[(\d+)\]} $name -> index]} {
-    set group [lindex [dict get $class_groups [expr {$index / 16}] 1] 0]
+    set group [dict get $select_register_groups [half_of [expr {$index / 16}]]]
+  } elseif {[regexp {read_route\[(\d+)\]} $name -> index]} {
+    set group [dict get $select_register_groups [half_of [expr {$index % 4}]]]
   } elseif {[regexp {write_select\[(\d+)\]} $name -> index]} {
-    set group [lindex [dict get $class_groups [expr {$index / 4}] 1] 0]
-  } elseif {[regexp {(read|write)_route\[(\d+)\]} $name -> kind index]} {
-    set group [lindex [dict get $class_groups [expr {$index % 4}] 1] 0]
+    set group [dict get $write_groups [expr {$index / 4}]]
+  } elseif {[regexp {write_route\[(\d+)\]} $name -> index]} {
+    set group [dict get $write_groups [expr {$index % 4}]]
   } elseif {[regexp {g_clash\[(\d+)\]} $name -> class]} {
-    set group [lindex [dict get $class_groups $class 1] 0]
+    set group [dict get $write_groups $class]
   } else {
     error "register file flop $name has no class"
   }
   foreach cell [with_tie $inst] { $group addInst $cell }
   incr placed
 }
+
 # The write data select in front of each storage flop and the read select behind it join the flop's box, so only
 # the class word and the write data cross the fence. The address decode in front of each select register joins the
-# register in its class's first band.
+# register's box.
 proc cone {inst direction} {
   set found {}
   set terms [lmap term [$inst getITerms] {
@@ -236,23 +270,20 @@ proc cone {inst direction} {
 }
 
 set cone_cells 0
-foreach group_entry [dict values $class_groups] {
-  foreach {index entry} $group_entry {
-    set group [lindex $entry 0]
-    set members [$group getInsts]
-    foreach inst $members {
-      if {[string match *entry_q* [$inst getName]]} {
-        set cells [concat [cone $inst in] [cone $inst out]]
-      } elseif {[regexp {(read|write)_(select|route)} [$inst getName]]} {
-        set cells [cone $inst in]
-      } else {
-        continue
-      }
-      foreach cell $cells {
-        if {[$cell getGroup] ne "NULL"} continue
-        $group addInst $cell
-        incr cone_cells
-      }
+set fence_groups [lsort -unique [concat [dict values $bit_groups] [dict values $select_register_groups] [dict values $write_groups]]]
+foreach group $fence_groups {
+  foreach inst [$group getInsts] {
+    if {[string match *entry_q* [$inst getName]]} {
+      set cells [concat [cone $inst in] [cone $inst out]]
+    } elseif {[regexp {(read|write)_(select|route)} [$inst getName]]} {
+      set cells [cone $inst in]
+    } else {
+      continue
+    }
+    foreach cell $cells {
+      if {[$cell getGroup] ne "NULL"} continue
+      $group addInst $cell
+      incr cone_cells
     }
   }
 }
@@ -262,7 +293,7 @@ set gates 0
 foreach inst [$block getInsts] {
   set name [string map {\\ {}} [$inst getName]]
   if {[regexp {u_regfile/g_entry\[(\d+)\]\.u_gate/} $name -> entry]} {
-    [lindex [dict get $class_groups [class_of $entry] 1] 0] addInst $inst
+    [dict get $select_register_groups [half_of [class_of $entry]]] addInst $inst
     incr gates
   }
 }

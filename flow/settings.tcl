@@ -28,7 +28,7 @@ set operand_half_width 55.68            ;# 116 sites
 set operand_half_height 49.14           ;# thirteen rows
 set select_width 110.4                   ;# lane selects beside the operand registers, wide for the bank data from north and south
 set select_half_height 64.26            ;# seventeen rows
-set regfile_fence_radius 493.0
+set regfile_fence_radius 478.06         ;# regfile_distance less operand_half_width and select_half_height
 set regfile_distance 598.0              ;# register file flop to operand register
 set lane_width 307.2
 set lane_half_height 345.24             ;# 91 rows each side
