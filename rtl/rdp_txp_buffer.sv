@@ -39,8 +39,8 @@ module rdp_txp_buffer #(
 );
 
   // SET QUEUE
-  // Sets leave in order. The oldest can be in use by a reciprocal pass, and
-  // the next one is then the one compared with the wanted position.
+  // Sets leave in order. The oldest can be in use by a reciprocal pass; the
+  // next one then waits and is only checked for the set of the waiting symbol.
   logic         head;           // slot of the oldest set
   logic [1:0]   count;          // sets held, the newest may be partial
   logic         filling;        // newest set still receiving beats
@@ -92,12 +92,17 @@ module rdp_txp_buffer #(
   logic [15:0] wanted_frame;
   logic [4:0]  wanted_symbol;
   logic        waiting;
+  logic        after_marker_valid;
   logic [15:0] after_marker;
 
+  // The frame after the last marker is registered, and its valid with it, so
+  // the two change in the same cycle.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      after_marker_valid <= 1'b0;
       after_marker <= '0;
     end else begin
+      after_marker_valid <= last_marker_valid;
       after_marker <= last_marker_frame + 16'd1;
     end
   end
@@ -118,11 +123,13 @@ module rdp_txp_buffer #(
     end
   end
 
-  assign wanted_valid = job_valid | sym_valid | frame_running | last_marker_valid;
+  assign wanted_valid = job_valid | sym_valid | frame_running | after_marker_valid;
   assign waiting = ~job_valid & sym_valid;
 
   // TAG COMPARE
   // Frames compare modulo 65536, behind when the difference has its top bit set.
+  // While the oldest set is in use, the wanted position is its own tag, and the
+  // set behind it is compared only once the oldest is freed.
   logic        cand;
   logic        cand_valid;
   logic [15:0] frame_diff;
@@ -142,7 +149,7 @@ module rdp_txp_buffer #(
   assign equal = same_frame & (tag_symbol[cand] == wanted_symbol);
   assign ahead = ~behind & ~equal;
   assign head_equal = (tag_frame[cand] == sym_frame) & (tag_symbol[cand] == sym_symbol);
-  assign discard = wanted_valid & cand_valid & behind;
+  assign discard = wanted_valid & cand_valid & behind & ~in_use;
   assign drop = waiting & cand_valid & ahead & ~drop_waiting;
 
   // QUEUE UPDATE
@@ -157,7 +164,7 @@ module rdp_txp_buffer #(
 
   assign release_head = set_release & in_use;
   assign take = pop & job_valid & cand_valid & equal & ~in_use;
-  assign remove_head = release_head | (discard & ~in_use);
+  assign remove_head = release_head | discard;
   assign count_next = count + {1'b0, new_set} - {1'b0, discard} - {1'b0, release_head};
   assign set_full = store & (store_beat[2:0] == 3'd7);
   assign filling_next = (filling | new_set) & ~set_full;
