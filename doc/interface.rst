@@ -195,9 +195,9 @@ A dropped or abandoned frame produces no map, and its buffer region is used
 by the next frame. Its complete symbols that are still waiting in the FIFO are
 discarded. A symbol whose load has begun completes its range job, and its row
 is overwritten by the next frame. Symbols of an earlier frame that are
-complete in the FIFO are still processed. Samples that arrive while the core domain is in reset,
-and in the first two ``core_clk`` cycles after ``core_rst_n`` rises, are
-ignored and counted nowhere.
+complete in the FIFO are still processed. Samples that arrive while the
+core domain is in reset, and samples at the first two ``core_clk`` edges after
+``core_rst_n`` rises, are ignored and counted nowhere.
 
 Transmit points
 ---------------
@@ -226,7 +226,7 @@ index sets, each tagged with its frame number and symbol.
    * - ``txp_sof`` low after the 256th beat of a frame
      - ``STATUS.TXP_ALIGN`` set, beat discarded and counted
    * - ``txp_sof`` low with no frame open (after reset)
-     - beat discarded and counted
+     - beat discarded and counted, ``STATUS.TXP_ALIGN`` unchanged
 
 The engine wants the index set of one symbol at a time. Its wanted position
 is the first of these that exists:
@@ -249,7 +249,8 @@ to 32,767. The oldest set in the buffer is then treated as follows:
   pass and freed when the pass ends.
 * Its tag is ahead of the wanted position while a symbol waits for its set.
   The set can never arrive, so the waiting frame is dropped,
-  ``STATUS.NO_INDEX`` is set and ``ABANDON_COUNT`` counts it.
+  ``STATUS.NO_INDEX`` is set and ``ABANDON_COUNT`` counts it. Its later
+  samples are ignored until the next marker.
 
 A symbol whose set has not arrived waits for it, and the input FIFO absorbs
 the wait. Before the first marker after reset, nothing is discarded at the
@@ -262,8 +263,9 @@ high, or the first frame after a resynchronization can overflow.
 
 ``TXP_DISCARD_COUNT`` adds one for each index set discarded at the consumer,
 one for each partial set of one or more beats dropped by a misplaced
-``txp_sof``, and one for each beat discarded at the port. ``txp_ready`` can
-first be high in the third ``core_clk`` cycle after ``core_rst_n`` rises.
+``txp_sof``, and one for each beat discarded at the port. ``txp_ready`` is
+low at the first three ``core_clk`` edges after ``core_rst_n`` rises and can
+be high from the fourth.
 
 Map output
 ----------
@@ -297,18 +299,23 @@ The port uses a four-phase handshake on ``ctrl_clk``:
 #. The block lowers ``reg_ack``. A new request can be raised in the cycle
    after ``reg_ack`` is seen low.
 
-An access takes about six ``ctrl_clk`` cycles from ``reg_req`` rising to
-``reg_ack`` rising, and ``reg_ack`` falls about two cycles after ``reg_req``. A read returns the register's value at the start
-of the core cycle in which the access is performed, and a write takes effect
-from the next core cycle. So a read in the cycle that a table commit is taken
-returns the old active entry, and an ``ENABLE`` write in the same cycle as
-``smp_sof`` does not act on that marker. A write to an unmapped address is
-ignored and a read of one returns 0. Both are acknowledged.
+At the rated clocks, ``reg_ack`` is first seen high at the sixth ``ctrl_clk``
+edge after the one that first sees ``reg_req`` high, and falls at the first
+edge that sees ``reg_req`` low. A read returns the register's value at the
+start of the core cycle in which the access is performed, and a write takes
+effect from the next core cycle. So a read in the cycle that a table commit is
+taken returns the old active entry, and an ``ENABLE`` write in the same cycle
+as ``smp_sof`` does not act on that marker. A counter or ``STATUS`` bit takes
+a marker, sample, beat or map word in the core cycle after the one in which
+the port takes it, and the rows of Requests that meet on a counter or status
+event refer to that cycle. A write to an unmapped address is ignored and a
+read of one returns 0. Both are acknowledged.
 
 Registers
 ---------
 
 Addresses count 32-bit registers. Reset values are those after a core reset.
+Bits that the tables do not name read 0, and writes to them are ignored.
 
 .. list-table::
    :header-rows: 1
@@ -338,8 +345,7 @@ Addresses count 32-bit registers. Reset values are those after a core reset.
      - ``STATE``
      - RO
      - 0
-     - bit 0 engine busy, bit 1 frame running, bit 2 region being filled,
-       bit 3 map being sent
+     - activity flags, below
    * - 0x04
      - ``FRAME_COUNT``
      - RW
@@ -410,6 +416,28 @@ Addresses count 32-bit registers. Reset values are those after a core reset.
      - ``TABLE_LOCKED``
      - a ``RECIP_STAGE`` write arrives while a commit is pending
 
+.. list-table:: ``STATE`` bits
+   :header-rows: 1
+   :widths: 10 24 66
+
+   * - bit
+     - name
+     - high
+   * - 0
+     - engine busy
+     - while a range or Doppler job runs, in the cycles that ``BUSY_CYCLES``
+       counts
+   * - 1
+     - frame running
+     - from a frame's marker to its 2,560th sample or its drop
+   * - 2
+     - region being filled
+     - from the start of a frame's symbol-0 range job until its last row is
+       written or the frame is dropped
+   * - 3
+     - map being sent
+     - from the first bank read of a map until its last word is sent
+
 Counters are 32 bits wide and wrap. A write of any value clears a counter.
 When an event falls in the same core cycle as that write, the counter reads
 1 afterwards. A write of 1 clears a ``STATUS`` bit, and when the bit's event
@@ -452,8 +480,9 @@ synchronizer on its own clock, except in ``scan_mode``.
        not used again. While the reset lasts, ``txp_ready`` and ``map_tvalid``
        are low, samples are ignored and no register access is performed.
    * - ``ctrl_rst_n``
-     - ``reg_ack`` is low and ``reg_rdata`` is 0 while the reset lasts. The
-       core domain runs on.
+     - ``reg_ack`` is low while the reset lasts, and ``reg_rdata`` is 0 from
+       the reset until the next read is acknowledged. The core domain runs
+       on.
 
 A register access meets a reset as follows. The request fields and the
 core's read data register have no reset and load only when an access starts,
@@ -510,5 +539,6 @@ Requests that meet
      - the frame waiting for the region is dropped
    * - ``ENABLE`` cleared in mid-frame
      - the running frame completes, later markers are ignored
-   * - sample and core reset release in the same cycle
-     - the sample is ignored
+   * - sample at the first or second ``core_clk`` edge after ``core_rst_n``
+       rises
+     - the sample is ignored, see Samples

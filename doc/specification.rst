@@ -240,7 +240,8 @@ range job is ready when its symbol is complete in the FIFO, its index set is
 in the buffer and, for symbol 0, the region to fill is free. The sequencer
 keeps a count of due Doppler jobs and runs one whenever the lanes are idle and
 no range job is ready. Range jobs go first but never preempt, so a range job
-waits for at most one Doppler job. In steady state one symbol period carries
+waits for at most one Doppler job. A range job whose symbol completes within
+one cycle of the lanes going idle may run before or after one Doppler job. In steady state one symbol period carries
 one range job and one Doppler job. The plan allowed the lane 7 cycles and the
 built lane takes 6, so a stage ends 5 cycles after its last issue:
 
@@ -253,7 +254,7 @@ built lane takes 6, so a stage ends 5 cycles after its last issue:
      - built cycles
    * - load 64 words from the FIFO, four a cycle
      - 17
-     - 17
+     - 16
    * - FFT, 6 stages of 16 issues
      - 6 x (16 + 7) = 138
      - 6 x (16 + 5) = 126
@@ -280,9 +281,12 @@ the map stream's bank accesses. A frame takes
 FIFO's 16 spare words and the 96 cycles of the next cyclic prefix absorb 192
 cycles of delay before it overflows, more than the 109 + 17 cycles that a
 range job can wait. A burst faster than one sample per six cycles shortens
-that margin. The Doppler jobs need no following frame, so the map of the last
-frame before the input stops drains within 32 x 109 = 3,488 cycles after the
-last range job, plus the map stream's last words.
+that margin. The Doppler jobs need no following frame, so those of the last
+frame before the input stops end within 32 x 109 = 3,488 cycles after its last
+range job. The map stream then reads the remaining words four in every five
+cycles, so with ``map_tready`` high the last word leaves at most
+2,048 x 5 / 4 + 5 = 2,565 cycles after the last Doppler job ends. In the
+workload run it left 163 cycles after.
 
 With three lanes, six accesses a cycle would meet four banks per region, so
 the throughput becomes bank-limited, and the register file's classes serve
