@@ -101,11 +101,12 @@ foreach term [$block getBTerms] {
 # between the operand registers and the fence.
 #
 # A read path runs from a storage flop or a select register through the 16:1 select, a lane select and the
-# operand register, and the Manhattan extent of its pins is limited to regfile_distance. Within a quadrant's box
-# whose far corner is (x, y) from the centre, that extent is at most x + max(y, select top) + operand_half_width +
-# select_half_height, so each box ends where this reaches the limit. The placer keeps a region's cells within its
-# bounding box alone, so a quadrant is cut into rectangles, one region each: a box beside the select box, then bands
-# of sixteen rows, each kept while it is at least band_min_width wide. Bits go to the boxes in proportion to area.
+# operand register, and the Manhattan extent of its pins is held to regfile_distance. Within a quadrant's box whose
+# far corner is (x, y) from the centre, that extent is at most max(x, select box's far edge) + max(y, select
+# register box's top) + operand_half_width + select_half_height, so each box ends where this reaches the limit. The
+# placer keeps a region's cells within its bounding box alone, so a quadrant is cut into rectangles, one region
+# each: a box beside the select box, then bands of sixteen rows, each kept while it is at least band_min_width wide
+# and the select box alone leaves room. Bits go to the boxes in proportion to area.
 set site_width 0.48
 set row_height 3.78
 set band_height [expr {16 * $row_height}]
@@ -133,7 +134,9 @@ set x_near $select_x_far
 set y_near 0.0
 set y_far $select_half_height
 while {1} {
-  set x_far [sites [expr {$reach - max($y_far, $select_top)}]]
+  set x_limit [expr {$reach - max($y_far, $select_top)}]
+  if {$x_limit < $select_x_far} break
+  set x_far [sites $x_limit]
   if {$x_far - $x_near < $band_min_width} break
   lappend quadrant_boxes [list $x_near $x_far $y_near $y_far]
   set x_near [expr {$y_far < $select_top - 1e-6 ? $operand_half_width : 0.0}]

@@ -28,8 +28,8 @@ set operand_half_width 55.68            ;# 116 sites
 set operand_half_height 49.14           ;# thirteen rows
 set select_width 110.4                   ;# lane selects beside the operand registers, wide for the bank data from north and south
 set select_half_height 64.26            ;# seventeen rows
-set regfile_fence_radius 478.06         ;# regfile_distance less operand_half_width and select_half_height
-set regfile_distance 598.0              ;# register file flop to operand register
+set regfile_fence_radius 474.06         ;# regfile_distance less operand_half_width and select_half_height
+set regfile_distance 594.0              ;# read path pin extent, 6 um inside the limit for cells the flow adds
 set lane_width 307.2
 set lane_half_height 345.24             ;# 91 rows each side
 set input_rows 210                      ;# input FIFO in the southwest
