@@ -11,13 +11,19 @@ buffer_ports -inputs -outputs -buffer_cell sg13g2_buf_4
 # Nets with hundreds of loads (resets, scan enable) are kept from the placer's rebuffering, which stops with RSZ-2008
 # on the reset tree. repair_design buffers them after placement.
 set block [ord::get_db_block]
-# Nets that fan out across the fence's boxes stop the placer's rebuffering too (RSZ-2008, wire step options empty).
+# Nets of the register file's boxes stop the placer's rebuffering too (RSZ-2008, wire step options empty), those
+# that fan out across the boxes and a write data net of 16 flops within one box alike.
 set wide_nets {}
 foreach net [$block getNets] {
   if {[$net isDoNotTouch] || [$net isSpecial]} continue
   set groups [dict create]
-  foreach term [$net getITerms] { dict set groups [[$term getInst] getGroup] 1 }
-  if {[$net getITermCount] > 500 || [dict size $groups] > 1} {
+  set fenced 0
+  foreach term [$net getITerms] {
+    set group [[$term getInst] getGroup]
+    dict set groups $group 1
+    if {$group ne "NULL" && [string match regfile_* [$group getName]]} { set fenced 1 }
+  }
+  if {[$net getITermCount] > 500 || [dict size $groups] > 1 || $fenced} {
     $net setDoNotTouch 1
     lappend wide_nets $net
   }
