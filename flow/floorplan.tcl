@@ -243,7 +243,9 @@ foreach inst [regfile_flops $block] {
 
 # The write data select in front of each storage flop and the read select behind it join the flop's box, so only
 # the class word and the write data cross the fence. The address decode in front of each select register joins the
-# register's box.
+# register's box. So do the inverters and buffers behind a read select or route register, which synthesis shares
+# between the quadrants of both sides; the storage boxes take their 16:1 selects first. Left free, such an
+# inverter was placed in the far quadrant, and a read path through it spanned 872 um.
 proc cone {inst direction} {
   set found {}
   set terms [lmap term [$inst getITerms] {
@@ -273,12 +275,17 @@ proc cone {inst direction} {
 }
 
 set cone_cells 0
-set fence_groups [lsort -unique [concat [dict values $bit_groups] [dict values $select_register_groups] [dict values $write_groups]]]
+set fence_groups {}
+foreach group [concat [dict values $bit_groups] [dict values $select_register_groups] [dict values $write_groups]] {
+  if {$group ni $fence_groups} { lappend fence_groups $group }
+}
 foreach group $fence_groups {
   foreach inst [$group getInsts] {
     if {[string match *entry_q* [$inst getName]]} {
       set cells [concat [cone $inst in] [cone $inst out]]
-    } elseif {[regexp {(read|write)_(select|route)} [$inst getName]]} {
+    } elseif {[regexp {read_(select|route)} [$inst getName]]} {
+      set cells [concat [cone $inst in] [cone $inst out]]
+    } elseif {[regexp {write_(select|route)} [$inst getName]]} {
       set cells [cone $inst in]
     } else {
       continue
