@@ -1,14 +1,26 @@
-.PHONY: xprop distance clock-tree scan-shift utilization cell-count
+.PHONY: xprop distance distance-bad clock-tree scan-shift utilization cell-count
 
 # FOUR-STATE SIMULATION
 xprop: $(FLOW_RESULTS)/1_synth.odb
 	checks/xprop.sh $(FLOW_RESULTS)/1_2_yosys.v $(FLOW_BUILD)/xprop
 
 # REGISTER FILE DISTANCE
+# Every functional timing path from a register file flop to an operand register, as the extent of its pins. The
+# register file and lane instances are read from the synthesized netlist beside the database, or DISTANCE_NETLIST.
+# DISTANCE_PATH_LIMIT may lower the enumeration's limit for a trial.
 DISTANCE_ODB ?= $(FLOW_BUILD)/place.odb
+DISTANCE_NETLIST ?= $(dir $(DISTANCE_ODB))results/ihp-sg13g2/fescue_rdp/base/1_2_yosys.v
+DISTANCE_THREADS ?= 4
+DISTANCE_PATH_LIMIT ?=
 
 distance: $(DISTANCE_ODB)
-	DISTANCE_ODB=$(DISTANCE_ODB) openroad -no_init -no_splash -exit checks/regfile_distance.tcl
+	DISTANCE_ODB=$(DISTANCE_ODB) SYNTH_NETLIST=$(DISTANCE_NETLIST) DISTANCE_PATH_LIMIT=$(DISTANCE_PATH_LIMIT) \
+		FLOW_THREADS=$(DISTANCE_THREADS) FLOW_BUILD=$(FLOW_WORK) \
+		openroad -no_init -no_splash -exit -threads $(DISTANCE_THREADS) checks/regfile_distance.tcl
+
+# A select cell moved 800 um, a storage flop cut off, a low path limit and no database, each expected to fail
+distance-bad: $(DISTANCE_ODB)
+	checks/regfile_distance_bad.sh $(DISTANCE_ODB) $(DISTANCE_NETLIST) build/checks/regfile_distance_bad
 
 # CLOCK INSERTION AND SKEW
 # At each corner on sign-off's parasitics: extracted here and scaled as sign-off scales them, or sign-off's own SPEF

@@ -17,10 +17,16 @@ show that it catches the fault and does not pass by default.
        unknown
      - ``XPROP FAIL 447 unknown values after reset``, exit 1
    * - ``checks/regfile_distance.tcl``
-     - the placed database of run place-1 with one register file flop moved
-       to (20, 20) um
-     - ``worst register file to operand distance: 2128.3 um``,
-       ``DISTANCE FAIL``, exit 1
+     - ``checks/regfile_distance_bad.sh`` on the placed database of the
+       new floorplan and on a compacted copy of it that passes: the first
+       select cell behind storage flop ``g_entry[0].entry_q[0]`` moved
+       800 um along x; a second storage flop's output cut from its net;
+       ``DISTANCE_PATH_LIMIT=1000``; no database
+     - ``DISTANCE FAIL 1063.6 um over 600 um`` (951.0 um on the copy), the
+       moved cell on the worst path and its 4 paths the only storage paths
+       over the limit; ``2047 storage flops reach an operand register, not
+       2048``; ``enumeration stopped at its limit of 1000 paths``; ``no file
+       at DISTANCE_ODB=...``; each exit 1 (2 from make)
    * - ``flow/check_floorplan.tcl``
      - the placed database with bank B5 mirrored (MX) in the north row
      - ``FAIL bank_rows`` and ``FAIL bank_halos``, exit 1. A missing database
@@ -65,7 +71,8 @@ show that it catches the fault and does not pass by default.
        sg13g2_nand2_9x``; ``no netlist at ...``
 
 On the good inputs, ``xprop`` passed on the netlist of commit 42560c3 with
-447 checks, and the distance script gave 567.6 um on run place-int.
+447 checks, and the distance script of that time, which measured between
+the end registers only, gave 567.6 um on run place-int.
 
 ``checks/clock_tree_bad.sh ODB SPEF_DIR`` makes the clock check's bad inputs
 from a database and its corner SPEF files and expects each run to fail with
@@ -73,6 +80,109 @@ its own message. It was run on ``build/flow_run3/route.odb`` with the SPEF
 files that the check had written for it (7 of 7 caught, 4 min 55 s). The cell
 count's bad inputs were made by hand with ``head -c`` and ``sed`` under
 ``build/checks/cell_count_bad``.
+
+Register file distance over every path
+--------------------------------------
+
+The distance check used to take the Manhattan distance from the Q pins of
+the storage flops to the D pins of the operand registers, and so missed the
+select cells between them, which may lie outside the span of the two ends.
+It now measures every timing path of the functional mode (the functional
+SDC, ``scan_en`` and ``scan_mode`` held at 0) from any flop of the register
+file to the D pin of an operand register, as the Manhattan extent of all
+its pins: the start flop's clock and output pins, each input and output pin
+of the cells between, and the D pin. OpenSTA enumerates the paths with the
+slow corner's Liberty files, and the check counts each sequence of pins
+once, since the enumeration repeats a sequence for its transitions. Scan
+data and scan enable pins end no path in this mode.
+
+The check fails whenever it cannot show that it saw every path: the
+enumeration reaching its limit of 1,000,000 paths, an operand register whose
+enumerated pin sequences differ in number from those that a count over the
+timing graph finds (wire and combinational edges that the SDC's constants
+leave on), other than 2048 storage flops or 128 operand registers taking
+part, a connected cell without a Liberty model, an unplaced cell on a path,
+a missing input file, or a command that fails. ``DISTANCE_PATH_LIMIT`` may
+lower the limit for a trial. The register file and lane instances come from
+the synthesized netlist beside the database (``DISTANCE_NETLIST`` names
+another).
+
+On the placed database of the new floorplan (``build/flow/place.odb``),
+2048 storage flops, 64 ``read_select`` and 16 ``read_route`` flops reach
+the operand registers, 132 paths into each; the 32 ``write_select`` and
+class writer flops reach none. Worst extents in um, with 4 threads:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 16 10 12 10 18
+
+   * - database
+     - paths (enumerated)
+     - storage
+     - ``read_select``
+     - ``read_route``
+     - result, time
+   * - placed database
+     - 16,896 (78,930)
+     - 540.7
+     - 871.6
+     - 350.5
+     - FAIL, 26 s
+   * - the same floorplan placed beside the flow by global and detailed
+       placement alone, without buffering or timing
+     - 16,896 (73,580)
+     - 548.2
+     - 890.5
+     - 332.9
+     - FAIL, 24 s
+   * - the placed database compacted by
+       ``checks/regfile_distance_compact.tcl``
+     - 16,896 (78,930)
+     - 404.5
+     - 403.0
+     - 399.2
+     - PASS, 25 s
+
+Every storage path of the placed database is within the limit, but 519
+paths from 43 of the 64 ``read_select`` flops are not. The worst runs from
+``read_select[42]`` at (1394, 645) through three buffers to the
+inverter ``u_regfile/_5878_`` at (1724, 565), which synthesis shares
+between select cells on both sides of the fence, back west through three
+wire buffers to the select cell ``u_regfile/_6148_`` at (1084, 652), and on
+to ``g_lane[0].u_lane/operand_b[5]``. The old check gave 564.4 um and a
+pass on the same database. The release figures up to release-1.4 (577.6 um)
+are of the old check.
+
+``checks/regfile_distance_compact.tcl`` makes the good input: every cell
+that is not fixed goes to a random point within 100 um of the core's
+centre. ``checks/regfile_distance_bad.sh ODB NETLIST`` (``make
+distance-bad``) makes the bad inputs of the first table and expects each to
+fail with its own message. On the compacted copy and on the placed database
+it caught 4 of 4, in 62 s and 59 s. The count over the timing graph was
+seen to fail once by hand, on the compacted copy with a tree whose
+functional SDC held a false path through the output of the select cell
+that the script moves (``u_regfile/_7498_``): ``4 operand registers whose
+enumerated paths differ from the timing graph's count``, exit 1. A false
+path between these flops would fail the check in the same way.
+
+The extent is that of the pins, not of the routed wires, whose trees may
+reach past them. The completeness count reads the same timing graph as the
+enumeration, so an arc that a Liberty cell lacks is missed by both. Paths
+of the shift mode into scan data pins are not measured.
+
+Commands:
+
+.. code-block:: none
+
+   make distance DISTANCE_ODB=build/flow/place.odb
+   COMPACT_ODB=build/flow/place.odb COMPACT_OUT=build/checks/regfile_distance_good/compact.odb \
+       openroad -no_init -no_splash -exit checks/regfile_distance_compact.tcl
+   make distance DISTANCE_ODB=build/checks/regfile_distance_good/compact.odb \
+       DISTANCE_NETLIST=build/flow/results/ihp-sg13g2/fescue_rdp/base/1_2_yosys.v
+   make distance-bad DISTANCE_ODB=build/checks/regfile_distance_good/compact.odb \
+       DISTANCE_NETLIST=build/flow/results/ihp-sg13g2/fescue_rdp/base/1_2_yosys.v
+   checks/regfile_distance_bad.sh build/flow/place.odb \
+       build/flow/results/ihp-sg13g2/fescue_rdp/base/1_2_yosys.v build/checks/regfile_distance_bad_place
 
 Clock tree check on sign-off's parasitics
 -----------------------------------------
