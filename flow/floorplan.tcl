@@ -145,6 +145,9 @@ while {1} {
 }
 set box_areas [lmap box $quadrant_boxes {lassign $box x0 x1 y0 y1; expr {($x1 - $x0) * ($y1 - $y0)}}]
 set quadrant_area [tcl::mathop::+ {*}$box_areas]
+# The second box also holds its class's address decode, write selects and clock gates, so it takes fewer bits.
+set bit_areas [lreplace $box_areas 1 1 [expr {[lindex $box_areas 1] - $regfile_control_area}]]
+set bit_area [tcl::mathop::+ {*}$bit_areas]
 
 # Class of an address, as the register file's class_of: the parities of bits 4:0 and of bit 5 with bits 4:1.
 proc class_of {address} {
@@ -168,7 +171,7 @@ foreach half {north south} sign_y {1 -1} classes {{0 1} {2 3}} {
     }
     set first 0
     set covered 0.0
-    foreach box $quadrant_boxes area $box_areas index [lrange {0 1 2 3 4 5 6 7 8 9 10 11} 0 [expr {[llength $quadrant_boxes] - 1}]] {
+    foreach box $quadrant_boxes area $bit_areas index [lrange {0 1 2 3 4 5 6 7 8 9 10 11} 0 [expr {[llength $quadrant_boxes] - 1}]] {
       lassign $box x_near x_far y_near y_far
       set xs [lsort -real [list [expr {$centre_x + $sign_x * $x_near}] [expr {$centre_x + $sign_x * $x_far}]]]
       set ys [lsort -real [list [expr {$centre_y + $sign_y * $y_near}] [expr {$centre_y + $sign_y * $y_far}]]]
@@ -177,7 +180,7 @@ foreach half {north south} sign_y {1 -1} classes {{0 1} {2 3}} {
       odb::dbBox_create $region [dbu [lindex $xs 0]] [dbu [lindex $ys 0]] [dbu [lindex $xs 1]] [dbu [lindex $ys 1]]
       set group [odb::dbGroup_create $region regfile_${half}_${side}_b${index}_group]
       set covered [expr {$covered + $area}]
-      set last [expr {round([llength $slots] * $covered / $quadrant_area) - 1}]
+      set last [expr {round([llength $slots] * $covered / $bit_area) - 1}]
       foreach slot [lrange $slots $first $last] { dict set bit_groups $slot $group }
       if {$half eq "north" && $side eq "west"} { lappend box_slots [expr {$last - $first + 1}] }
       set first [expr {$last + 1}]
@@ -210,8 +213,8 @@ proc with_tie {inst} {
   return $cells
 }
 
-# Storage flops go to the box of their class and bit. The read selects and routes, and the entries' clock gates, go
-# to the select register box of their half. The write selects and routes and the clash monitors, which no read path
+# Storage flops go to the box of their class and bit, and the read selects and routes to the select register box of
+# their half. The write selects and routes, the clash monitors and the entries' clock gates, which no read path
 # passes, join the second box of the class's quadrant.
 set write_groups [dict create]
 foreach class {0 1 2 3} {
@@ -220,14 +223,17 @@ foreach class {0 1 2 3} {
   dict set write_groups $class [[$block findRegion regfile_${half}_${side}_b1] getGroups]
 }
 set placed 0
+set read_registers {}
 foreach inst [regfile_flops $block] {
   set name [string map {\\ {}} [$inst getName]]
   if {[regexp {g_entry\[(\d+)\]\.entry_q\[(\d+)\]} $name -> entry bit]} {
     set group [dict get $bit_groups [list [class_of $entry] $bit]]
   } elseif {[regexp {read_select\[(\d+)\]} $name -> index]} {
     set group [dict get $select_register_groups [half_of [expr {$index / 16}]]]
+    lappend read_registers $inst [expr {$index / 16}]
   } elseif {[regexp {read_route\[(\d+)\]} $name -> index]} {
     set group [dict get $select_register_groups [half_of [expr {$index % 4}]]]
+    lappend read_registers $inst [expr {$index % 4}]
   } elseif {[regexp {write_select\[(\d+)\]} $name -> index]} {
     set group [dict get $write_groups [expr {$index / 4}]]
   } elseif {[regexp {write_route\[(\d+)\]} $name -> index]} {
@@ -242,10 +248,11 @@ foreach inst [regfile_flops $block] {
 }
 
 # The write data select in front of each storage flop and the read select behind it join the flop's box, so only
-# the class word and the write data cross the fence. The address decode in front of each select register joins the
-# register's box. So do the inverters and buffers behind a read select or route register, which synthesis shares
-# between the quadrants of both sides; the storage boxes take their 16:1 selects first. Left free, such an
-# inverter was placed in the far quadrant, and a read path through it spanned 872 um.
+# the class word and the write data cross the fence. The inverters and buffers behind a read select or route
+# register join the register's box, as synthesis shares them between the quadrants of both sides. Left free, such
+# an inverter was placed in the far quadrant, and a read path through it spanned 872 um. The address decode in
+# front of the select registers joins the second box of the class's quadrant, as the box on the centre line has no
+# room for it.
 proc cone {inst direction} {
   set found {}
   set terms [lmap term [$inst getITerms] {
@@ -274,26 +281,32 @@ proc cone {inst direction} {
   return $found
 }
 
-set cone_cells 0
-set fence_groups {}
-foreach group [concat [dict values $bit_groups] [dict values $select_register_groups] [dict values $write_groups]] {
-  if {$group ni $fence_groups} { lappend fence_groups $group }
+proc join_group {group cells} {
+  set joined 0
+  foreach cell $cells {
+    if {[$cell getGroup] ne "NULL"} continue
+    $group addInst $cell
+    incr joined
+  }
+  return $joined
 }
-foreach group $fence_groups {
+
+set cone_cells 0
+foreach group [lsort -unique [dict values $bit_groups]] {
   foreach inst [$group getInsts] {
     if {[string match *entry_q* [$inst getName]]} {
-      set cells [concat [cone $inst in] [cone $inst out]]
-    } elseif {[regexp {read_(select|route)} [$inst getName]]} {
-      set cells [concat [cone $inst in] [cone $inst out]]
-    } elseif {[regexp {write_(select|route)} [$inst getName]]} {
-      set cells [cone $inst in]
-    } else {
-      continue
+      incr cone_cells [join_group $group [concat [cone $inst in] [cone $inst out]]]
     }
-    foreach cell $cells {
-      if {[$cell getGroup] ne "NULL"} continue
-      $group addInst $cell
-      incr cone_cells
+  }
+}
+foreach {inst class} $read_registers {
+  incr cone_cells [join_group [$inst getGroup] [cone $inst out]]
+  incr cone_cells [join_group [dict get $write_groups $class] [cone $inst in]]
+}
+foreach group [lsort -unique [dict values $write_groups]] {
+  foreach inst [$group getInsts] {
+    if {[regexp {write_(select|route)} [$inst getName]]} {
+      incr cone_cells [join_group $group [cone $inst in]]
     }
   }
 }
@@ -303,7 +316,7 @@ set gates 0
 foreach inst [$block getInsts] {
   set name [string map {\\ {}} [$inst getName]]
   if {[regexp {u_regfile/g_entry\[(\d+)\]\.u_gate/} $name -> entry]} {
-    [dict get $select_register_groups [half_of [class_of $entry]]] addInst $inst
+    [dict get $write_groups [class_of $entry]] addInst $inst
     incr gates
   }
 }

@@ -30,6 +30,7 @@ set select_width 110.4                   ;# lane selects beside the operand regi
 set select_half_height 64.26            ;# seventeen rows
 set regfile_fence_radius 474.06         ;# regfile_distance less operand_half_width and select_half_height
 set regfile_distance 594.0              ;# read path pin extent, 6 um inside the limit for cells the flow adds
+set regfile_control_area 6000.0         ;# a class's decode, write selects and gates, about 4,500 um2 after scan, and repair
 set lane_width 307.2
 set lane_half_height 345.24             ;# 91 rows each side
 set input_rows 210                      ;# input FIFO in the southwest
