@@ -491,6 +491,7 @@ read_sdc $shift_sdc
 estimate_parasitics -placement
 repair_timing -hold -hold_margin $hold_margin
 read_sdc $func_sdc
+pull_select_buffers [ord::get_db_block]
 detailed_placement
 
 # RESET RECOVERY

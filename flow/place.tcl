@@ -76,6 +76,7 @@ write_db $flow_build/place_global.odb
 # REPAIR AND LEGALISATION
 estimate_parasitics -placement
 repair_design -max_wire_length $max_wire_length
+pull_select_buffers $block
 adopt_new_cells
 detailed_placement -max_displacement 500
 write_db $flow_build/place_legal.odb
@@ -86,6 +87,7 @@ write_db $flow_build/place_legal.odb
 # and without a pass limit it spent over ten minutes on that one endpoint without gain.
 estimate_parasitics -placement
 repair_timing -setup -skip_last_gasp -max_passes 40 -sequence sizeup,swap,clone,split
+pull_select_buffers $block
 adopt_new_cells
 detailed_placement -max_displacement 500
 estimate_parasitics -placement

@@ -33,6 +33,7 @@ if {$overflow == 0} {
   repair_design
   repair_timing -setup -skip_last_gasp -max_passes 10 -sequence sizeup,swap,buffer
   repair_timing -hold -hold_margin $hold_margin
+  pull_select_buffers [ord::get_db_block]
   detailed_placement
   global_route -end_incremental -congestion_report_file $congestion
 } else {

@@ -129,6 +129,88 @@ proc regfile_flops {block} {
   return $found
 }
 
+# Repair puts buffers behind the register file's read select and route registers wherever their loads pull them,
+# and a read path that ran north to such a buffer and back west spanned 700 um. Each is moved to the corner of its
+# loads nearest the centre, deepest first, so that every path through the tree runs outward from the register.
+proc pull_select_buffers {block} {
+  set operands [operand_flops $block]
+  set xs [lmap inst $operands {lindex [$inst getLocation] 0}]
+  set ys [lmap inst $operands {lindex [$inst getLocation] 1}]
+  set centre_x [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2}]
+  set centre_y [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2}]
+  set nets {}
+  foreach inst [regfile_flops $block] {
+    if {[regexp {read_(select|route)} [$inst getName]]} { lappend nets [[$inst findITerm Q] getNet] }
+  }
+  set tree {}
+  set seen [dict create]
+  while {[llength $nets]} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    if {$net eq "NULL"} continue
+    foreach term [$net getITerms] {
+      set cell [$term getInst]
+      if {![$term isInputSignal] || [dict exists $seen [$cell getName]]} continue
+      if {![regexp {^sg13g2_(buf|inv|dly)} [[$cell getMaster] getName]]} continue
+      dict set seen [$cell getName] 1
+      lappend tree $cell
+      foreach output [$cell getITerms] { if {[$output isOutputSignal]} { lappend nets [$output getNet] } }
+    }
+  }
+  set moved 0
+  foreach cell [lreverse $tree] {
+    set group [$cell getGroup]
+    if {[$cell isFixed] || ($group ne "NULL" && [string match *_select_group [$group getName]])} continue
+    if {$group ne "NULL"} { $group removeInst $cell }
+    set load_xs {}
+    set load_ys {}
+    foreach output [$cell getITerms] {
+      if {![$output isOutputSignal] || [$output getNet] eq "NULL"} continue
+      foreach term [[$output getNet] getITerms] {
+        if {![$term isInputSignal]} continue
+        lassign [[$term getInst] getLocation] x y
+        lappend load_xs $x
+        lappend load_ys $y
+      }
+    }
+    if {![llength $load_xs]} continue
+    set x [inner_corner $load_xs $centre_x]
+    set y [inner_corner $load_ys $centre_y]
+    # Loads on both sides of the centre put the cell at the centre. It then goes beside the operand registers,
+    # into the select register box on its loads' side.
+    set home [region_at $block $x $y]
+    if {$home eq "operand_region"} {
+      set operand_box [lindex [[$block findRegion operand_region] getBoundaries] 0]
+      set mean_y [expr {[tcl::mathop::+ {*}$load_ys] / double([llength $load_ys])}]
+      set row [expr {round(3.78 * [$block getDbUnitsPerMicron])}]
+      set y [expr {$mean_y >= $centre_y ? [$operand_box yMax] : [$operand_box yMin] - $row}]
+      set home [region_at $block $x $y]
+    }
+    $cell setLocation $x $y
+    if {$home ne ""} { [lindex [[$block findRegion $home] getGroups] 0] addInst $cell }
+    incr moved
+  }
+  puts "register file: [llength $tree] buffers behind the read select and route registers, $moved moved inward"
+}
+
+# A cell moved into a region joins it, or the legaliser would move it out again, up to hundreds of microns.
+proc region_at {block x y} {
+  foreach region [$block getRegions] {
+    foreach box [$region getBoundaries] {
+      if {$x >= [$box xMin] && $x < [$box xMax] && $y >= [$box yMin] && $y < [$box yMax]} { return [$region getName] }
+    }
+  }
+  return ""
+}
+
+proc inner_corner {values centre} {
+  set low [tcl::mathfunc::min {*}$values]
+  set high [tcl::mathfunc::max {*}$values]
+  if {$low >= $centre} { return $low }
+  if {$high <= $centre} { return $high }
+  return $centre
+}
+
 proc operand_flops {block} {
   set lanes [module_paths rdp_lane]
   set found {}
