@@ -43,6 +43,7 @@ module fescue_rdp_tb;
   localparam int FIFO_WORDS    = 80;
   localparam int PREFIX        = 16;
   localparam int SYMBOL_DATA   = 64;
+  localparam int SYMBOL_SAMPLES = PREFIX + SYMBOL_DATA;
   // Samples from a marker that fill the FIFO behind one waiting symbol
   localparam int FILL_BURST    = PREFIX + FIFO_WORDS - SYMBOL_DATA;
   localparam int FRAME_CYCLES  = FRAME_SAMPLES * SAMPLE_PERIOD;
@@ -54,6 +55,11 @@ module fescue_rdp_tb;
   // cover the commit write and its read-back (about 45 cycles) and end before the last symbol's
   // reciprocal pass starts (about 145 cycles).
   localparam int LATE_MARKER_GAP = 72;
+
+  // A range job holds its index set from its load to the end of its reciprocal pass, 17 + 126 + 37
+  // cycles in the schedule's built column. The load starts a cycle after the symbol's last sample
+  // at the earliest, so the set cannot leave sooner than this after that sample.
+  localparam int SET_HELD_CYCLES = 181;
 
   // CLOCKS AND RESETS
   real    core_period = 8.33;
@@ -377,7 +383,12 @@ module fescue_rdp_tb;
     txp_valid = 1'b0;
   endfunction
 
-  always @(posedge core_clk) txp_taken = txp_valid && txp_ready;
+  longint txp_taken_cycle = -1;
+
+  always @(posedge core_clk) begin
+    txp_taken = txp_valid && txp_ready;
+    if (txp_taken) txp_taken_cycle = cycle;
+  end
 
   initial begin : mapper
     drive_txp_idle();
@@ -795,7 +806,11 @@ module fescue_rdp_tb;
   // TEST: TRANSMIT POINT ALIGNMENT
   task automatic test_txp_align();
     int frame_40;
+    int frame_42;
     int taken;
+    int restart_beats;
+    int restart_symbol;
+    longint symbol_end;
     reset_all();
     txp_gap_percent = 20;
 
@@ -843,6 +858,47 @@ module fescue_rdp_tb;
                "TXP_DISCARD_COUNT after a stale frame and a late beat");
     expect_reg(ADDR_STATUS, ST_TXP_ALIGN, "STATUS after a late beat");
     expect_counters("txp_align end of the stale frame", 2, 2, 0, 0, -1);
+
+    // RESTART BEHIND THE SET IN USE
+    // The mapper sends frame 42 up to the set of symbol 4 and then starts it again at a set
+    // boundary. The restarted set 0 sits behind the set of symbol 4 while that set is in use, and
+    // must stay until the reciprocal pass ends, when symbol 5 is wanted and sets 0 to 4 go. The
+    // buffer is full meanwhile, so the next beat shows when the restarted set 0 left.
+    reg_wr(ADDR_STATUS, ST_TXP_ALIGN);
+    restart_symbol = 4;
+    taken = txp_beats_taken;
+    restart_beats = taken + (restart_symbol + 2) * SET_BEATS;
+    queue_txp_frame(3, 42, 0, (restart_symbol + 1) * SET_BEATS);
+    queue_txp_frame(3, 42);
+    frame_42 = plan_frame(3, 42);
+    expect_map(3);
+
+    // Buffer full before symbol 4 ends
+    wait_sample(frame_42, 0);
+    symbol_end = item_first_cycle[frame_42] + SAMPLE_PERIOD * ((restart_symbol + 1) * SYMBOL_SAMPLES - 1);
+    wait_txp_taken(restart_beats, FRAME_CYCLES, "frame 42 up to the restarted set 0");
+    if (txp_taken_cycle >= symbol_end)
+      fail_check("bench timing: the restarted set 0 of frame 42 came after symbol 4 was complete");
+
+    // Next beat after the reciprocal pass
+    while (txp_beats_taken == restart_beats && cycle < symbol_end + SYMBOL_SAMPLES * SAMPLE_PERIOD)
+      @(negedge core_clk);
+    if (txp_beats_taken == restart_beats)
+      fail_check("no beat taken within a symbol period after symbol 4 of frame 42 was complete");
+    else if (txp_taken_cycle - symbol_end < SET_HELD_CYCLES)
+      fail_check($sformatf("beat after the restarted set 0 of frame 42 taken %0d cycles after the last sample of symbol 4, before its reciprocal pass could end",
+                           txp_taken_cycle - symbol_end));
+    else
+      info($sformatf("beat after the restarted set 0 of frame 42 taken %0d cycles after the last sample of symbol 4",
+                     txp_taken_cycle - symbol_end));
+
+    // Map and counts
+    wait_feeder_idle(2 * FRAME_CYCLES);
+    wait_maps_drained(DRAIN_LIMIT, "map of the restarted frame");
+    quiet_end(500);
+    expect_counters("txp_align end of the restart", 3, 3, 0, 0,
+                    3 + FRAME_BEATS + FRAME_BEATS / SET_BEATS + 1 + restart_symbol + 1);
+    expect_reg(ADDR_STATUS, ST_TXP_ALIGN, "STATUS after a restart at a set boundary");
   endtask
 
   // TEST: STALL
@@ -1056,6 +1112,8 @@ module fescue_rdp_tb;
   // TEST: CORE RESET
   task automatic test_core_reset();
     int frame_11;
+    int cut_frame;
+    int quiet_frame;
     longint release_cycle;
     logic [31:0] value;
     bit done;
@@ -1223,6 +1281,59 @@ module fescue_rdp_tb;
     expect_counters("after a core reset in scan mode", 0, 0, 0, 0, 0);
     scan_mode = 1'b0;
     expect_reg(ADDR_CTRL, CTRL_ENABLE, "CTRL after leaving scan mode");
+
+    // FIRST MARKER AFTER RESET WITH ENABLE LOW
+    // Frame 40648 runs into a core reset of 5 us. Before any marker the mapper fills the buffer
+    // with sets 0 and 1 of frame 40650. A marker of frame 40649 with ENABLE at 0 starts no frame
+    // but makes symbol 0 of frame 40650 the wanted position, so both sets stay, txp_ready stays
+    // low, and frame 40650 gives its map once ENABLE is back.
+    txp_gap_percent = 0;
+    ready_low_percent = 0;
+
+    // Reset in mid-frame
+    queue_txp_frame(7, 40648);
+    cut_frame = plan_frame(7, 40648);
+    wait_sample(cut_frame, 600);
+    core_rst_n = 1'b0;
+    mapper_drop();
+    abort_feeder();
+    repeat (600) @(negedge core_clk);
+    core_rst_n = 1'b1;
+    repeat (50) @(negedge core_clk);
+
+    // Two sets before any marker
+    taken = txp_beats_taken;
+    queue_txp_frame(1, 40650);
+    wait_txp_taken(taken + 2 * SET_BEATS, 200, "sets 0 and 1 of frame 40650");
+    reg_wr(ADDR_CTRL, 32'd0);
+    if (txp_beats_taken != taken + 2 * SET_BEATS)
+      fail_check($sformatf("%0d beats taken before the first marker after reset, expected two sets",
+                           txp_beats_taken - taken));
+
+    // Marker with ENABLE low
+    quiet_frame = plan_frame(0, 40649);
+    wait_sample(quiet_frame, 0);
+    while (feed_done <= quiet_frame) begin
+      @(negedge core_clk);
+      if (txp_ready !== 1'b0) begin
+        fail_check($sformatf("txp_ready high %0d cycles after a marker with ENABLE low, with two sets of the next frame held",
+                             cycle - item_first_cycle[quiet_frame]));
+        break;
+      end
+    end
+    wait_item_done(quiet_frame);
+    expect_counters("after the first marker since reset, with ENABLE low", 0, 0, 0, 0, 0);
+    expect_reg(ADDR_STATUS, 32'd0, "STATUS after the first marker since reset, with ENABLE low");
+
+    // Frame 40650 with ENABLE back
+    reg_wr(ADDR_CTRL, CTRL_ENABLE);
+    void'(plan_frame(1, 40650));
+    expect_map(1);
+    wait_feeder_idle(2 * FRAME_CYCLES);
+    wait_maps_drained(DRAIN_LIMIT, "map of the frame after a marker with ENABLE low");
+    quiet_end(500);
+    expect_counters("after the frame that follows a marker with ENABLE low", 1, 1, 0, 0, 0);
+    expect_reg(ADDR_STATUS, 32'd0, "STATUS after the frame that follows a marker with ENABLE low");
   endtask
 
   // TEST: CONTROL RESET
@@ -1584,6 +1695,8 @@ module fescue_rdp_tb;
 
   // TEST: FRAME TAGS
   task automatic test_frame_tags();
+    int second;
+    int third;
     reset_all();
     // Full-rate mapper so that a stale frame is flushed well inside one symbol.
     txp_gap_percent = 0;
@@ -1602,6 +1715,38 @@ module fescue_rdp_tb;
     quiet_end(500);
     expect_counters("frame_tags end", 3, 2, 0, 1, FRAME_BEATS / SET_BEATS);
     expect_reg(ADDR_STATUS, ST_NO_INDEX, "frame_tags STATUS at the end");
+
+    // NEXT FRAME BEHIND THE SET IN USE
+    // Frame 0 follows frame 24999 and then frame 0 again, each marker six cycles after the last
+    // sample before it. The mapper runs ahead, so the next frame's set 0 is in the buffer while
+    // the last symbol's set is in use. That set 0 is behind the job, but it is not the oldest
+    // until the reciprocal pass ends, and the running frame wants it then.
+    core_reset_pulse(10);
+    repeat (4) @(negedge core_clk);
+    queue_txp_frame(4, 24999);
+    queue_txp_frame(5, 0);
+    queue_txp_frame(6, 0);
+    void'(plan_frame(4, 24999));
+    expect_map(4);
+    second = plan_frame(5, 0);
+    expect_map(5);
+    third = plan_frame(6, 0);
+    expect_map(6);
+
+    // Counts in each frame 0
+    wait_sample(second, 600);
+    expect_counters("in frame 0 after frame 24999", 2, -1, 0, 0, 0);
+    expect_reg(ADDR_STATUS, 32'd0, "STATUS in frame 0 after frame 24999");
+    wait_sample(third, 600);
+    expect_counters("in frame 0 after frame 0", 3, -1, 0, 0, 0);
+    expect_reg(ADDR_STATUS, 32'd0, "STATUS in frame 0 after frame 0");
+
+    // Three maps
+    wait_feeder_idle(3 * FRAME_CYCLES);
+    wait_maps_drained(DRAIN_LIMIT, "maps of frames that follow a frame ahead of them");
+    quiet_end(500);
+    expect_counters("frame_tags end of the frames behind", 3, 3, 0, 0, 0);
+    expect_reg(ADDR_STATUS, 32'd0, "STATUS after the frames behind");
   endtask
 
   // RUN
@@ -1611,14 +1756,14 @@ module fescue_rdp_tb;
       "single":     return 40000;
       "early_sof":  return 80000;
       "overflow":   return 80000;
-      "txp_align":  return 70000;
+      "txp_align":  return 100000;
       "stall":      return 110000;
       "table":      return 180000;
-      "core_reset": return 130000;
+      "core_reset": return 190000;
       "ctrl_reset": return 70000;
       "regs":       return 80000;
       "late_index": return 130000;
-      "frame_tags": return 90000;
+      "frame_tags": return 160000;
       default:      return 1000;
     endcase
   endfunction

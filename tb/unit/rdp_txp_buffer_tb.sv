@@ -237,7 +237,9 @@ module rdp_txp_buffer_tb;
     check(set_discards == 1, $sformatf("set of symbol 3 discarded after the job, got %0d", set_discards));
     check(txp_ready == 1'b1, "discard frees the buffer");
 
-    // A SET BEHIND THE JOB IS DISCARDED DURING IT
+    // A SET BEHIND THE JOB IS DISCARDED AFTER IT
+    // A set of an older frame arrives behind the set in use. It is not the
+    // oldest until the release, and is judged then against frame 8193.
     set_discards = 0;
     frame_running = 1'b0;
     last_marker_frame = 16'h2000;
@@ -247,9 +249,13 @@ module rdp_txp_buffer_tb;
     job_load(16'h2001, 0);
     send_sets(16'h2000, 0, 8);
     idle(3);
-    check(set_discards == 1, "set of an older frame discarded while the job runs");
+    check(set_discards == 0, "set of an older frame kept while the set ahead of it is in use");
+    check(txp_ready == 1'b0, "buffer full while the older set waits");
     check_indices(16'h2001, 0);
     job_release();
+    idle(3);
+    check(set_discards == 1, $sformatf("set of an older frame discarded after the release, got %0d", set_discards));
+    check(txp_ready == 1'b1, "discard after the release frees the buffer");
 
     // A SET AHEAD DROPS A WAITING FRAME ONLY AFTER THE JOB
     // Symbol 5 of frame 8193 runs and symbol 6 waits, while the mapper has
@@ -350,6 +356,22 @@ module rdp_txp_buffer_tb;
     send(1'b0, 16'd30, 32'h0);
     idle(2);
     check(aligns == 2 && beat_discards == 2, "each beat after the 256th sets TXP_ALIGN and is counted");
+
+    // FIRST MARKER AFTER RESET
+    // Sets 0 and 1 of frame 40650 fill the buffer before any marker. The
+    // first marker names frame 40649 and no frame starts, so both sets are
+    // wanted and stay.
+    last_marker_valid = 1'b0;
+    last_marker_frame = '0;
+    reset_pulse();
+    set_discards = 0;
+    send_sets(16'd40650, 0, 16);
+    idle(3);
+    last_marker_valid = 1'b1;
+    last_marker_frame = 16'd40649;
+    idle(5);
+    check(set_discards == 0, $sformatf("sets of the frame after the first marker kept, got %0d discarded", set_discards));
+    check(txp_ready == 1'b0, "buffer still full after the first marker");
 
     if (errors == 0) begin
       $display("UNIT PASS");
