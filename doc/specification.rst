@@ -498,41 +498,61 @@ The trial placement runs before the freeze used a core of 2,189.76 x
 * Four banks stand in a row along the north edge (R0, pins facing south) and
   four along the south edge (MX, pins facing north), both at the east end.
   The rows are 4 x 416.64 = 1,667 um long, which leaves a column about
-  450 um wide at the west edge after the macro halos.
+  510 um wide at the west edge after the macro halos.
 * The west column holds the cyclic-prefix strip and the input FIFO in its
   south part, next to the sample pins and the clock entry. Its north part
   holds the register port, the control registers and the transmit index
   buffer under the ``reg_`` and ``txp_`` pins. The north edge has room for
   pins only above this column, because the banks block Metal1 to Metal4
   elsewhere.
-* The band between the bank rows is about 1,460 - 2 x 191 = 1,077 um high,
-  or 990 um without the register rows. Its centre holds the register file,
+* The band between the bank rows is 1,477.98 - 2 x 191.34 = 1,095.3 um
+  high, or 1,009.26 um between the bank register rows. Its centre holds the register file,
   with lane 0 to its west and lane 1 to its east.
 * The 128 operand registers of both lanes are scan flops of 63.5 um2, 8,128
   um2 in all. They sit alone in one rectangle of 111.36 x 98.28 um
   (10,944 um2) at the centre of the band, whose corners lie 104.8 um from the
   centre.
 * The selects in front of them, each lane's class select and bank OR and the
-  crossbar's choice of the returning bank (1,620 cells, 14,813 um2), sit in a
+  crossbar's choice of the returning bank (1,620 cells, 14,813 um2 in both boxes), sit in a
   box of 110.4 x 128.52 um on each side of the operand registers, bits 0 to
-  15 of both lanes to the west and bits 16 to 31 to the east. The class words
-  and the banks' read data are then the only nets that come in from outside,
-  and each reaches one box.
-* The register file flops are fenced within 493 um Manhattan of the same
-  centre. Each of the four classes takes one quadrant, class 0 to 3 in the
-  northwest, northeast, southwest and southeast. A quadrant is cut into
-  rectangles inside the diamond: a box beside the select box, 128.52 um high
-  across the centre line, and bands of 16 rows above it, each as wide as the
-  diamond allows at its outer edge down to 100 um, about 91,600 um2 a
-  quadrant. The placer
-  keeps a region's cells only within its bounding box, which is why the
-  fence is made of rectangles. Within a quadrant, the bits of the class's 16
-  entries go to the rectangles in proportion to their area, each bit with
-  its 16:1 read select and its write data select, so those nets stay inside
-  one rectangle and only the class word crosses to the centre. The class's
-  select and route registers and its entries' clock gates sit in the first
-  band. Every register file flop therefore lies within 493 + 104.8 =
-  597.8 um of every operand register, inside the 600 um limit.
+  15 of both lanes to the west and bits 16 to 31 to the east. Each class word
+  and each bank's read data bit then reaches one box, and only the select
+  lines of the read routes and of the crossbar reach both.
+* The register file holds, in each quadrant about the centre, the bits of
+  that side's select box for the two classes of that half: classes 0 and 1
+  to the north and 2 and 3 to the south, bits 0 to 15 to the west and 16 to
+  31 to the east. No class word therefore crosses the centre. Each bit of a
+  class's 16 entries sits in one rectangle with its 16:1 read select and its
+  write data select, and the bits go to the rectangles in proportion to
+  their area. The read selects and routes of a half sit in a box of
+  111.36 x 75.6 um on the centre line, between the operand registers and the
+  fence, with the inverters and buffers that synthesis puts behind them and
+  shares between both sides. Their address decode, the write selects and
+  routes and the entries' clock gates of classes 0 and 2 sit in the second
+  rectangle of the west quadrant of their half, and those of classes 1 and 3
+  in that of the east quadrant. That rectangle takes its share of bits for
+  its area less 6,000 um2.
+* The register file distance is the Manhattan extent of the pins of a timing
+  path from a register file flop to an operand register, from the launching
+  flop's output to the operand register's data input, every cell on the path
+  included: the larger x less the smaller x, plus the larger y less the
+  smaller y. A read path runs through the 16:1 select, a lane select and the
+  operand register. For a quadrant's rectangle with its far corner at (x, y)
+  from the centre, such a path spans at most max(x, 166.08) + max(y, 124.74)
+  + 55.68 + 64.26 um. The terms are the select box's far edge, the select
+  register box's top, the operand registers' half width and the select box's
+  half height. Each quadrant is cut into a box beside the select box, 64.26
+  um high, and bands of 16 rows above it. Each ends where that sum reaches
+  594 um, which leaves 6 um of the 600 um limit for cells that the flow adds
+  on these paths, and is kept while at least 100 um wide. This gives five
+  rectangles and 70,858 um2 a quadrant, all within 474.06 um Manhattan of the
+  centre. The centre lies on the row and site grid, and every edge is a whole
+  number of rows from it. After each repair before routing, the buffers
+  behind the read select and route registers move to the corner of their
+  loads nearest the centre, deepest first, so every read path through them
+  runs outward from its register. Repair leaves them at their loads'
+  centroid, where a path could run north to one and back west. The placer keeps a region's cells only within its
+  bounding box, which is why the fence is made of rectangles.
 * Each lane's datapath sits in a rectangle of 307.2 x 690.48 um beside the
   widest part of the fence, lane 0 to the west and lane 1 to the east.
 * The crossbar's choice of the bank that returns to the map stream sits in a
