@@ -4,7 +4,10 @@ Mutants and coverage
 The sign-off command draws 30 mutants over all modules and 20 more in control
 logic. The first run (commit 42560c3) caught 27 of 30 and 19 of 20, which
 passes both bars, and left four survivors. After the bench changes of commit
-e829f24 the same draw gives 28 of 30 and 19 of 20.
+e829f24 the same draw gives 28 of 30 and 19 of 20. With the index buffer's
+mend of commit a038a4e and the bench tests of commit 63af577, the draw again
+gives 28 of 30 and 19 of 20 (869 s on 4 threads), with the same three
+survivors.
 
 .. list-table::
    :header-rows: 1
