@@ -30,6 +30,7 @@ set select_width 110.4                   ;# lane selects beside the operand regi
 set select_half_height 64.26            ;# seventeen rows
 set regfile_fence_radius 474.06         ;# regfile_distance less operand_half_width and select_half_height
 set regfile_distance 594.0              ;# read path pin extent, 6 um inside the limit for cells the flow adds
+set pull_limit 570.0                     ;# read path reach beyond which a buffer behind a read select register moves
 set regfile_control_area 6000.0         ;# a class's decode, write selects and gates, about 4,500 um2 after scan, and repair
 set lane_width 307.2
 set lane_half_height 345.24             ;# 91 rows each side
@@ -130,22 +131,32 @@ proc regfile_flops {block} {
 }
 
 # Repair puts buffers behind the register file's read select and route registers wherever their loads pull them,
-# and a read path that ran north to such a buffer and back west spanned 700 um. Each is moved to the corner of its
-# loads nearest the centre, deepest first, so that every path through the tree runs outward from the register.
+# and a read path that ran north to such a buffer and back west spanned 700 um. A buffer whose path from its register
+# to one of its end loads would span more than pull_limit, with a select box cell and an operand register at their
+# far corners, moves to the point of its end loads' bounding box nearest the centre, deepest first. The others stay,
+# as moving every one crowded the centre until global route did not converge.
 proc pull_select_buffers {block} {
+  global operand_half_width select_width select_half_height pull_limit
   set operands [operand_flops $block]
   set xs [lmap inst $operands {lindex [$inst getLocation] 0}]
   set ys [lmap inst $operands {lindex [$inst getLocation] 1}]
   set centre_x [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2}]
   set centre_y [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2}]
+  set dbu [$block getDbUnitsPerMicron]
+  set limits [lmap microns [list $operand_half_width [expr {$operand_half_width + $select_width}] $select_half_height $pull_limit] {
+    expr {round($microns * $dbu)}
+  }]
   set nets {}
   foreach inst [regfile_flops $block] {
-    if {[regexp {read_(select|route)} [$inst getName]]} { lappend nets [[$inst findITerm Q] getNet] }
+    if {[regexp {read_(select|route)} [$inst getName]]} { lappend nets [list [[$inst findITerm Q] getNet] [$inst getLocation]] }
   }
+
+  # Trees, root first, with the register that each buffer serves
   set tree {}
+  set root_of [dict create]
   set seen [dict create]
   while {[llength $nets]} {
-    set net [lindex $nets 0]
+    lassign [lindex $nets 0] net root
     set nets [lrange $nets 1 end]
     if {$net eq "NULL"} continue
     foreach term [$net getITerms] {
@@ -153,44 +164,70 @@ proc pull_select_buffers {block} {
       if {![$term isInputSignal] || [dict exists $seen [$cell getName]]} continue
       if {![regexp {^sg13g2_(buf|inv|dly)} [[$cell getMaster] getName]]} continue
       dict set seen [$cell getName] 1
+      dict set root_of $cell $root
       lappend tree $cell
-      foreach output [$cell getITerms] { if {[$output isOutputSignal]} { lappend nets [$output getNet] } }
+      foreach output [$cell getITerms] { if {[$output isOutputSignal]} { lappend nets [list [$output getNet] $root] } }
     }
   }
+
+  # End loads, deepest first
+  set ends [dict create]
   set moved 0
   foreach cell [lreverse $tree] {
-    set group [$cell getGroup]
-    if {[$cell isFixed] || ($group ne "NULL" && [string match *_select_group [$group getName]])} continue
-    if {$group ne "NULL"} { $group removeInst $cell }
-    set load_xs {}
-    set load_ys {}
+    set points {}
     foreach output [$cell getITerms] {
       if {![$output isOutputSignal] || [$output getNet] eq "NULL"} continue
       foreach term [[$output getNet] getITerms] {
         if {![$term isInputSignal]} continue
-        lassign [[$term getInst] getLocation] x y
-        lappend load_xs $x
-        lappend load_ys $y
+        set load [$term getInst]
+        if {[dict exists $ends $load]} { lappend points {*}[dict get $ends $load] } else { lappend points [$load getLocation] }
       }
     }
-    if {![llength $load_xs]} continue
-    set x [inner_corner $load_xs $centre_x]
-    set y [inner_corner $load_ys $centre_y]
+    dict set ends $cell $points
+    if {![llength $points]} continue
+    set group [$cell getGroup]
+    if {[$cell isFixed] || ($group ne "NULL" && [string match *_select_group [$group getName]])} continue
+    set location [$cell getLocation]
+    set root [dict get $root_of $cell]
+    set worst 0
+    foreach point $points {
+      set worst [expr {max($worst, [path_reach $point $location $root $centre_x $centre_y $limits])}]
+    }
+    if {$worst <= [lindex $limits 3]} continue
+    set x [inner_corner [lmap point $points {lindex $point 0}] $centre_x]
+    set y [inner_corner [lmap point $points {lindex $point 1}] $centre_y]
+
     # Loads on both sides of the centre put the cell at the centre. It then goes beside the operand registers,
     # into the select register box on its loads' side.
     set home [region_at $block $x $y]
     if {$home eq "operand_region"} {
       set operand_box [lindex [[$block findRegion operand_region] getBoundaries] 0]
-      set mean_y [expr {[tcl::mathop::+ {*}$load_ys] / double([llength $load_ys])}]
-      set row [expr {round(3.78 * [$block getDbUnitsPerMicron])}]
+      set mean_y [expr {[tcl::mathop::+ {*}[lmap point $points {lindex $point 1}]] / double([llength $points])}]
+      set row [expr {round(3.78 * $dbu)}]
       set y [expr {$mean_y >= $centre_y ? [$operand_box yMax] : [$operand_box yMin] - $row}]
       set home [region_at $block $x $y]
     }
+    if {$group ne "NULL"} { $group removeInst $cell }
     $cell setLocation $x $y
     if {$home ne ""} { [lindex [[$block findRegion $home] getGroups] 0] addInst $cell }
     incr moved
   }
   puts "register file: [llength $tree] buffers behind the read select and route registers, $moved moved inward"
+}
+
+# Extent of a read path through a buffer to an end load, in the load's quadrant, with the select box cell at its far
+# corner and the operand register at the far side.
+proc path_reach {load buffer root centre_x centre_y limits} {
+  lassign $limits operand_x select_x select_y
+  set sign_x [expr {[lindex $load 0] >= $centre_x ? 1 : -1}]
+  set sign_y [expr {[lindex $load 1] >= $centre_y ? 1 : -1}]
+  set xs [list [expr {-$operand_x}] $select_x]
+  set ys [list [expr {-$select_y}] $select_y]
+  foreach point [list $load $buffer $root] {
+    lappend xs [expr {$sign_x * ([lindex $point 0] - $centre_x)}]
+    lappend ys [expr {$sign_y * ([lindex $point 1] - $centre_y)}]
+  }
+  return [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
 }
 
 # A cell moved into a region joins it, or the legaliser would move it out again, up to hundreds of microns.
