@@ -526,33 +526,82 @@ The trial placement runs before the freeze used a core of 2,189.76 x
   write data select, and the bits go to the rectangles in proportion to
   their area. The read selects and routes of a half sit in a box of
   111.36 x 75.6 um on the centre line, between the operand registers and the
-  fence, with the inverters and buffers that synthesis puts behind them and
-  shares between both sides. Their address decode, the write selects and
+  fence, with the inverters that synthesis puts behind them and shares
+  between both sides. Their address decode, the write selects and
   routes and the entries' clock gates of classes 0 and 2 sit in the second
   rectangle of the west quadrant of their half, and those of classes 1 and 3
   in that of the east quadrant. That rectangle takes its share of bits for
   its area less 6,000 um2.
 * The register file distance is the Manhattan extent of the pins of a timing
-  path from a register file flop to an operand register, from the launching
-  flop's output to the operand register's data input, every cell on the path
-  included: the larger x less the smaller x, plus the larger y less the
-  smaller y. A read path runs through the 16:1 select, a lane select and the
-  operand register. For a quadrant's rectangle with its far corner at (x, y)
-  from the centre, such a path spans at most max(x, 166.08) + max(y, 124.74)
-  + 55.68 + 64.26 um. The terms are the select box's far edge, the select
-  register box's top, the operand registers' half width and the select box's
-  half height. Each quadrant is cut into a box beside the select box, 64.26
-  um high, and bands of 16 rows above it. Each ends where that sum reaches
-  594 um, which leaves 6 um of the 600 um limit for cells that the flow adds
-  on these paths, and is kept while at least 100 um wide. This gives five
-  rectangles and 70,858 um2 a quadrant, all within 474.06 um Manhattan of the
-  centre. The centre lies on the row and site grid, and every edge is a whole
-  number of rows from it. After each repair before routing, the buffers
-  behind the read select and route registers move to the corner of their
-  loads nearest the centre, deepest first, so every read path through them
-  runs outward from its register. Repair leaves them at their loads'
-  centroid, where a path could run north to one and back west. The placer keeps a region's cells only within its
-  bounding box, which is why the fence is made of rectangles.
+  path in mode ``func`` from a register file flop to an operand register,
+  from the launching flop's clock pin to the operand register's data input,
+  every cell on the path included: the larger x less the smaller x, plus the
+  larger y less the smaller y. A read path runs through the 16:1 select, a
+  lane select and the operand register. For a quadrant's rectangle with its
+  far corner at (x, y) from the centre, such a path spans at most
+  max(x, 166.08) + max(y, 124.74) + 55.68 + 64.26 um. The terms are the
+  select box's far edge, the select register box's top, the operand
+  registers' half width and the select box's half height. Each quadrant is
+  cut into a box beside the select box, 64.26 um high, and bands of 16 rows
+  above it. Each ends where that sum reaches 594 um, with x rounded down to
+  the site grid, which leaves 6 um of the 600 um limit for cells that the
+  flow adds on these paths. The bands stop where the select box's term
+  alone leaves no room. The centre lies at (1,393.92, 752.22) um in die
+  coordinates, on the row and site grid, and every edge is a whole number of
+  rows from it. The placer keeps a region's cells only within its bounding
+  box, which is why the fence is made of rectangles.
+
+  .. list-table:: Rectangles of one quadrant, offsets from the centre
+     :header-rows: 1
+     :widths: 16 24 24 18 18
+
+     * - rectangle
+       - x (um)
+       - y (um)
+       - area (um2)
+       - class bits
+     * - 0, beside the select box
+       - 166.08 to 348.96
+       - 0 to 64.26
+       - 11,752
+       - 6
+     * - 1
+       - 55.68 to 348.96
+       - 64.26 to 124.74
+       - 17,738
+       - 6
+     * - 2
+       - 0 to 288.48
+       - 124.74 to 185.22
+       - 17,447
+       - 8
+     * - 3
+       - 0 to 228.00
+       - 185.22 to 245.70
+       - 13,789
+       - 7
+     * - 4
+       - 0 to 167.52
+       - 245.70 to 306.18
+       - 10,132
+       - 5
+
+  A class bit is one bit of one class's 16 entries, and a quadrant holds 32
+  of them, taken in order of bit and then class. Rectangle 1 counts its area
+  less 6,000 um2 when the bits are shared out. The fence's regions are
+  inclusive and the operand registers' region is exclusive.
+* Repair leaves the buffers behind the read select and route registers at
+  their loads' centroid, where a read path can run north to one and back
+  west. After each repair before routing, every such buffer whose path from
+  its register to one of its end loads would span more than 570 um, with
+  the lane select at the select box's far corner, moves to the point of its
+  end loads' bounding box nearest the centre, deepest first, so the paths
+  through it run outward from the register. A buffer whose end loads lie on
+  both sides of the centre in x and in y goes beside the operand registers,
+  into the select register box of its loads' half. A moved buffer joins the
+  region it lands in. The other buffers stay where repair put them, because
+  moving all of them crowded the centre until global route did not
+  converge.
 * Each lane's datapath sits in a rectangle of 307.2 x 690.48 um beside the
   widest part of the fence, lane 0 to the west and lane 1 to the east.
 * The crossbar's choice of the bank that returns to the map stream sits in a
