@@ -127,6 +127,7 @@ odb::dbBox_create $operand_region [dbu [expr {$centre_x - $operand_half_width}]]
 # Boxes of one quadrant as {x_near x_far y_near y_far}, offsets from the centre.
 set select_x_far [expr {$operand_half_width + $select_width}]
 set select_top [expr {$select_half_height + $band_height}]
+set decode_top [expr {$select_top + $band_height}]
 set reach [expr {$regfile_distance - $operand_half_width - $select_half_height}]
 if {$reach > $regfile_fence_radius + 0.01} { error "fence radius $regfile_fence_radius um is below the read path's reach $reach um" }
 set quadrant_boxes {}
@@ -139,13 +140,13 @@ while {1} {
   set x_far [sites $x_limit]
   if {$x_far - $x_near < $band_min_width} break
   lappend quadrant_boxes [list $x_near $x_far $y_near $y_far]
-  set x_near [expr {$y_far < $select_top - 1e-6 ? $operand_half_width : 0.0}]
   set y_near $y_far
   set y_far [expr {$y_far + $band_height}]
+  set x_near [expr {$y_near < $decode_top - 1e-6 ? $operand_half_width : 0.0}]
 }
 set box_areas [lmap box $quadrant_boxes {lassign $box x0 x1 y0 y1; expr {($x1 - $x0) * ($y1 - $y0)}}]
 set quadrant_area [tcl::mathop::+ {*}$box_areas]
-# The second box also holds its class's address decode, write selects and clock gates, so it takes fewer bits.
+# The second box also holds its class's write selects and clock gates, so it takes fewer bits.
 set bit_areas [lreplace $box_areas 1 1 [expr {[lindex $box_areas 1] - $regfile_control_area}]]
 set bit_area [tcl::mathop::+ {*}$bit_areas]
 
@@ -197,6 +198,17 @@ foreach half {north south} sign_y {1 -1} {
   odb::dbBox_create $region [dbu [expr {$centre_x - $operand_half_width}]] [dbu [lindex $ys 0]] \
     [dbu [expr {$centre_x + $operand_half_width}]] [dbu [lindex $ys 1]]
   dict set select_register_groups $half [odb::dbGroup_create $region regfile_${half}_select_group]
+}
+
+# Their address decode, in a box of the same width beyond them, so its outputs run straight in.
+set decode_groups [dict create]
+foreach half {north south} sign_y {1 -1} {
+  set ys [lsort -real [list [expr {$centre_y + $sign_y * $select_top}] [expr {$centre_y + $sign_y * $decode_top}]]]
+  set region [odb::dbRegion_create $block regfile_${half}_decode]
+  $region setRegionType INCLUSIVE
+  odb::dbBox_create $region [dbu [expr {$centre_x - $operand_half_width}]] [dbu [lindex $ys 0]] \
+    [dbu [expr {$centre_x + $operand_half_width}]] [dbu [lindex $ys 1]]
+  dict set decode_groups $half [odb::dbGroup_create $region regfile_${half}_decode_group]
 }
 puts [format "register file fence: %d boxes a quadrant, %.0f um2 a quadrant, reach %.2f um, class bits by box %s" \
   [llength $quadrant_boxes] $quadrant_area $reach $box_slots]
@@ -251,8 +263,8 @@ foreach inst [regfile_flops $block] {
 # the class word and the write data cross the fence. The inverters and buffers behind a read select or route
 # register join the register's box, as synthesis shares them between the quadrants of both sides. Left free, such
 # an inverter was placed in the far quadrant, and a read path through it spanned 872 um. The address decode in
-# front of the select registers joins the second box of the class's quadrant, as the box on the centre line has no
-# room for it.
+# front of the select registers has a box of its own beyond theirs. In the quadrants' second boxes, its outputs
+# crossed the centre strip to the registers, and global route left 71 congested edges there.
 proc cone {inst direction} {
   set found {}
   set terms [lmap term [$inst getITerms] {
@@ -301,7 +313,7 @@ foreach group [lsort -unique [dict values $bit_groups]] {
 }
 foreach {inst class} $read_registers {
   incr cone_cells [join_group [$inst getGroup] [cone $inst out]]
-  incr cone_cells [join_group [dict get $write_groups $class] [cone $inst in]]
+  incr cone_cells [join_group [dict get $decode_groups [half_of $class]] [cone $inst in]]
 }
 foreach group [lsort -unique [dict values $write_groups]] {
   foreach inst [$group getInsts] {
