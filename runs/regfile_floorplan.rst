@@ -1,0 +1,92 @@
+Register file floorplan by side
+===============================
+
+The distance check was made to measure every pin of every read path from a
+register file flop to an operand register, not only the two end registers
+(``runs/own_checks.rst``). The floorplan of release 1.4 put each class in a
+quadrant, and the quadrant's box beside the select box held bits 0 to 5.
+In an east quadrant those bits' class words ran from their 16:1 selects,
+up to 428.6 um east of the centre, to the west select box, whose lane
+selects sit up to 166.1 um west of it. Such a path spans about 723 um while
+its end registers lie within 598 um of each other.
+
+We rebuilt the floorplan so that each quadrant holds the bits of its own
+side's select box for the two classes of its half (specification,
+Floorplan). Five clean-checkout runs were started and stopped on the way to
+run release-1.5, each at the next fault at placement or global route. A
+run of ddd2aba was stopped in synthesis, as its boxes took the far x of a
+box, not the select box's far edge, for a path's farthest pin (design
+review, G1).
+
+Attempts
+--------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 10 30 48
+
+   * - run
+     - commit
+     - stopped at
+     - cause and fix
+   * - rel15-1
+     - 0952787
+     - placement, ``[CRITICAL RSZ-2008] buffering pin u_regfile/_4653_/Y:
+       wire step options empty``
+     - The placer's rebuffering failed on a write data net of 16 flops
+       within the northeast quadrant's first box. Every net of the
+       register file's boxes is now held from it (05e2883); repair after
+       placement buffers them.
+   * - rel15-2
+     - 05e2883
+     - placement passed (WNS +0.004 ns, 54.1%); stopped in detailed
+       routing once the distance check read the placement
+     - ``from read_select worst 871.6 um, 519 paths from 43 flops over
+       600 um``. Synthesis shares the inverters behind a read select
+       register between both sides' 16:1 selects, and one was placed in
+       the far quadrant. They now join the register's box (2b666f8).
+   * - rel15-3
+     - 2b666f8
+     - placement, ``[ERROR DPL-0016] cannot place instance
+       u_regfile/_8194_``
+     - The select register box held the registers, those inverters, the
+       address decode and 32 clock gates, 85% of its area before repair,
+       and repair buffers that joined it overfilled it. Decode and gates
+       went to the second box of the class's quadrant, which takes fewer
+       bits for them (986063f).
+   * - rel15-4
+     - 986063f
+     - global route; the placement read ``from read_select worst
+       699.9 um, 114 paths from 17 flops over 600 um``
+     - Repair left fanout buffers at their loads' centroid, and a path ran
+       north to one at y +282 um and back west. Every buffer behind the
+       read registers was then moved to the point of its loads' box
+       nearest the centre (3ffe31c).
+   * - rel15-5
+     - 3ffe31c
+     - global route, not converged after two rounds of 30 iterations, the
+       router dropping the clock trunk's non-default rule
+     - Placement read 551.1 um, but 853 buffers moved inward packed the
+       inner boxes (northeast box 0 at 94%, east select box at 85% by
+       location). Only buffers whose paths would span more than 570 um now
+       move (a0af4db): 310 and then 136 of 853 at placement, 564.8 um.
+
+On rel15-4's placed database, with the move applied and legalised in a
+session of its own, the distance check read 549.6 um with every buffer
+moved (legalisation moved no cell more than 81.5 um) and 559.6 um with the
+step of a0af4db (269 buffers moved, 94 um at most).
+
+Congestion
+----------
+
+Run release-1.5 (a0af4db) still ended global route with 71 congested edges
+(101 overflow, Metal3 21, Metal4 8, Metal5 72), and the flow passed them to
+detailed routing without the stage's repair, as it does for any overflow.
+Every congested edge lies within 150 um of the centre in x and 100 um of it
+in y, around the select boxes and the north select register box, on nets
+of the lanes' operand registers, the crossbar's bank returns, the class
+words and the read decode. Run rel15-2's floorplan had the decode in the
+select register box, and its global route ended without overflow after 17
+iterations; with the decode in the quadrant boxes, its nets now cross
+the centre strip to the registers. This was not tried again in this
+series.
