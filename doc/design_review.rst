@@ -5,8 +5,9 @@ The plan was reviewed before design work, independently of its writing and
 from the requirements and the plan alone. Concrete cases were worked by hand
 and no flow was run. A second reading of the plan and the requirements added
 the cases S1 to S5, and the changed plan that answers them was reviewed the
-same way (cases N1 onwards). This note keeps each fault with its severity, the
-fix and the test or run that covers it.
+same way (cases N1 onwards), as were the register file classes (F1 onwards)
+and the register file floorplan (G1 onwards). This note keeps each fault with
+its severity, the fix and the test or run that covers it.
 
 Plan review
 -----------
@@ -69,7 +70,8 @@ Plan review
        within 490 um Manhattan of its centre, AND-OR selects with one-hot
        decodes.
      - The CI floorplan check of the fence and region, and the distance
-       script on the routed database (run signoff-1, 551.6 um at most).
+       script on the placed database (run release-1.5, 564.8 um at most);
+       not yet run on a routed database of this floorplan.
    * - R6
      - serious
      - 8,300 flops alone need 0.53 mm2, so 0.76 mm2 of cells was low, and
@@ -246,8 +248,8 @@ wrap of the frame number, a repeated frame number, short core resets with the
 mapper a frame ahead or up to two behind, region reuse after drops and map
 stalls, one complete table per frame in every commit case, each control reset
 in mid-access, and the budgets (bank skew, FIFO slack of 192 cycles against a
-longest wait of 67, 436 of 480 cycles per symbol, 3.18 mm2 of core, 580 um of
-register file distance).
+longest wait of 67, 436 of 480 cycles per symbol, 3.18 mm2 of core). The
+register file distance of that review is replaced by G1 below.
 
 Review of the register file classes
 -----------------------------------
@@ -286,8 +288,9 @@ changed specification alone.
      - moderate
      - 128 operand scan flops need 8,128 um2, more than a 90 x 90 um square.
        A square large enough pushes the worst distance to about 606 um.
-     - Operand registers within 100 um Manhattan of the centre, register
-       file flops within 480 um, so the worst case is 580 um.
+     - Operand registers within 104.8 um Manhattan of the centre, and the
+       register file's boxes cut so that a read path's pins, the select box
+       included, span at most 594 um (see G1).
      - The CI floorplan check of both regions, and the distance script on
        the routed database.
    * - F4
@@ -317,3 +320,188 @@ with consecutive butterflies in either placement, the reciprocal pass, the
 aligned load, the Doppler first and last stages against the banks, write-back
 of one stage against reads of the next, the lane latency against the limit of
 7, and the select area.
+
+Review of the register file floorplan
+-------------------------------------
+
+The register file's floorplan was rebuilt after the distance check was made to
+measure every pin of a read path, and not only its end registers. The
+changed specification was reviewed from the requirements alone, by hand, with
+no flow run. The fixes below are in the specification and the flow.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 10 34 25 25
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - test or run
+   * - G1
+     - serious
+     - The bound took a box's own far x as the path's farthest pin, but a
+       lane select can sit at the select box's far edge, 166.08 um out. A
+       flop in the sixth box (y up to 366.66 um, x up to 111.4 um) gave
+       166.08 + 55.68 + 366.66 + 64.26 = 652.68 um.
+     - The bound takes max(x, 166.08), so that box is dropped. Five boxes
+       remain, 70,858 um2 a quadrant.
+     - The distance script on run release-1.5's placed database (564.8 um
+       at most) and after the tree (552.4 um in rel15-5). The routed
+       database has not been measured yet.
+   * - G2
+     - serious
+     - Cells that the flow adds (repair and hold buffers, tree buffers) are
+       in no region, and with a 2 um margin a buffer on a class word placed
+       3 um into lane 0 gives 601 um.
+     - The boxes are cut to 594 um, 6 um inside the limit, and a cell that
+       stands inside a region joins it before legalisation. After each
+       repair before routing, a buffer behind a read select or route
+       register whose path would span more than 570 um moves to the point
+       of its end loads' box nearest the centre. On the first placement
+       without that step, a read select path ran north to a fanout buffer
+       and back west over 699.9 um.
+     - The distance script measures every pin on the routed database, added
+       cells included (run release-1.5).
+   * - G3
+     - moderate
+     - With the centre in the middle of a row, edges snapped outward would
+       reach 601.78 um.
+     - The centre is taken on the row and site grid, and every box edge lies
+       a whole number of rows from it (17, 16 and 13 rows). The specification
+       says so.
+     - The region coordinates of run release-1.5's floorplan stage.
+   * - G4
+     - moderate
+     - The distance measure was not defined (bounding box or summed pin to
+       pin, buffers, clock pins).
+     - The specification defines it as the bounding box of every pin of the
+       data path, buffers included.
+     - The distance script implements that measure.
+   * - G5
+     - moderate
+     - Each entry's clock gate drives 32 flops in two quadrants, a net of
+       about 707 x 367 um that needs a buffered subtree.
+     - The gates sit in the second box of their class's quadrant, beside
+       the write selects that enable them. No gate is added, since that
+       would change the RTL.
+     - The clock tree check and sign-off's clock slew on the routed
+       database, not yet run.
+   * - G6
+     - minor
+     - The select register box holds 40 flops, the read decode and 32 clock
+       gates, estimated at 66 to 71% of its 8,419 um2.
+     - The box keeps only the 40 read select and route registers and the
+       inverters behind them. Their decode has a box of its own beyond
+       them, and the clock gates and write selects go to the second box of
+       the class's quadrant, which takes fewer bits for them. A placement
+       with decode and gates in the box (85% full before repair) stopped in
+       legalisation with DPL-0016 (rel15-3).
+     - The placed density: 56% and 51% of the two boxes by the cells within
+       them in run release-1.5.
+   * - G7
+     - minor
+     - The write selects' box was undefined for a class with two quadrants,
+       and the select box text said that only class words and bank data
+       come from outside.
+     - The specification names the box (the west quadrant for classes 0 and
+       2, the east for 1 and 3) and says that the read routes' and the
+       crossbar's select lines reach both select boxes.
+     - None needed.
+   * - G8
+     - minor
+     - Stale figures: the band height from a 1,460 um core, a west column of
+       about 450 um, and the select boxes' cell area read as one box's.
+     - The specification gives 1,095.3 um of band, a column of about 510 um
+       and the area of both select boxes.
+     - None needed.
+
+Cases that held in the same review: the outline and core area, the operand
+rectangle (74% full), the select boxes (52%), the box areas and corners, the
+read route register's path (410.8 um, 521.2 um with a buffer in the other
+select box), a scan hop from a register file flop to an operand register
+(582.9 um), the quadrant fill (about 53% with five boxes, before tie cells),
+the select box edges' track use, the lanes beside the fence and the schedule
+totals.
+
+The floorplan that answers G1 to G8, with the step that moves the buffers
+behind the read select registers, was reviewed again the same way.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 10 34 25 25
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - test or run
+   * - K1
+     - serious
+     - Read as "a corner of the loads' box", the move would send a buffer
+       with loads at (-340, 10) and (340, 10) to one of them, and a path
+       through it would span 869 um.
+     - The step takes the point of the loads' box nearest the centre, as
+       the flow does, and the specification now says so.
+     - The distance script on run release-1.5's placed and final
+       databases.
+   * - K2
+     - serious
+     - Moved and added buffers had no stated region, and a buffer pushed out
+       of the operand registers' region would land 306 um north.
+     - A moved buffer joins the region it lands in, and one that lands on
+       the operand registers goes to the select register box of its half.
+       Hold and repair cells of the ECO rounds are not moved.
+     - The distance script on run release-1.5's final database, which
+       measures every added cell.
+   * - K3
+     - moderate
+     - Each entry's clock gate in the second box drives flops in both
+       quadrants of its half, a net of about 698 x 306 um.
+     - Open. The gates could go back to the select register box, which is
+       about 30% full without the decode; that needs a new layout.
+     - The clock tree check and sign-off's clock slew on the routed
+       database, not yet run.
+   * - K4
+     - moderate
+     - The fence's rectangles are 58 to 63% full by estimate, above the
+       50% of the outline.
+     - None; the 600 um limit bounds the fence.
+     - Placed density by rectangle and global route overflow. In run
+       release-1.5 the rectangles held 69 to 91% by the cells within them,
+       and global route left 71 congested edges within 150 um of the
+       centre; run rel16 moves the decode out of the quadrants to relieve
+       it (``runs/regfile_floorplan.rst``).
+   * - K5
+     - moderate
+     - The centre's position was not given.
+     - The specification gives it, (1,393.92, 752.22) um.
+     - The CI floorplan check measures from it.
+   * - K6
+     - moderate
+     - No table of the rectangles, no rounding rule, no share of class bits
+       by rectangle, and no statement of region types.
+     - The specification has the table, the rounding to the site grid, the
+       shares and the region types.
+     - None needed.
+   * - K7
+     - minor
+     - The select register box was said to hold synthesis buffers, which
+       the floorplan stage removes; the 100 um width rule never acts; the
+       lane rectangle's 690.48 um is not a whole number of rows.
+     - The first two are reworded. The lane rectangle is left as built.
+     - None needed.
+   * - K8
+     - minor
+     - The distance is defined in mode ``func``, so a scan link from a
+       register file flop into an operand register's scan input is not
+       measured. A direct link spans at most 578.5 um.
+     - Open, stated in the specification's definition.
+     - None run.
+   * - K9
+     - minor
+     - Nothing was said to run after the move.
+     - Each move is followed by legalisation in the flow, and the distance
+       script runs on the placed and final databases.
+     - Run release-1.5's placement log and distance results.
+
