@@ -527,11 +527,12 @@ The trial placement runs before the freeze used a core of 2,189.76 x
   their area. The read selects and routes of a half sit in a box of
   111.36 x 75.6 um on the centre line, between the operand registers and the
   fence, with the inverters that synthesis puts behind them and shares
-  between both sides. Their address decode, the write selects and
-  routes and the entries' clock gates of classes 0 and 2 sit in the second
-  rectangle of the west quadrant of their half, and those of classes 1 and 3
-  in that of the east quadrant. That rectangle takes its share of bits for
-  its area less 6,000 um2.
+  between both sides. Their address decode sits in a box of 111.36 x
+  60.48 um beyond them on the centre line, so its outputs run straight in.
+  The write selects and routes and the entries' clock gates of classes 0
+  and 2 sit in the second rectangle of the west quadrant of their half, and
+  those of classes 1 and 3 in that of the east quadrant. That rectangle
+  takes its share of bits for its area less 3,000 um2.
 * The register file distance is the Manhattan extent of the pins of a timing
   path in mode ``func`` from a register file flop to an operand register,
   from the launching flop's clock pin to the operand register's data input,
@@ -546,9 +547,9 @@ The trial placement runs before the freeze used a core of 2,189.76 x
   above it. Each ends where that sum reaches 594 um, with x rounded down to
   the site grid, which leaves 6 um of the 600 um limit for cells that the
   flow adds on these paths. The bands stop where the select box's term
-  alone leaves no room. The centre lies at (1,393.92, 752.22) um in die
-  coordinates, on the row and site grid, and every edge is a whole number of
-  rows from it. The placer keeps a region's cells only within its bounding
+  alone leaves no room. Rectangle 2 starts beside the decode box. The
+  centre lies at (1,393.92, 752.22) um in die coordinates, on the row and
+  site grid, and every edge is a whole number of rows from it. The placer keeps a region's cells only within its bounding
   box, which is why the fence is made of rectangles.
 
   .. list-table:: Rectangles of one quadrant, offsets from the centre
@@ -569,12 +570,12 @@ The trial placement runs before the freeze used a core of 2,189.76 x
        - 55.68 to 348.96
        - 64.26 to 124.74
        - 17,738
-       - 6
+       - 7
      * - 2
-       - 0 to 288.48
+       - 55.68 to 288.48
        - 124.74 to 185.22
-       - 17,447
-       - 8
+       - 14,080
+       - 7
      * - 3
        - 0 to 228.00
        - 185.22 to 245.70
@@ -587,8 +588,8 @@ The trial placement runs before the freeze used a core of 2,189.76 x
        - 5
 
   A class bit is one bit of one class's 16 entries, and a quadrant holds 32
-  of them, taken in order of bit and then class. Rectangle 1 counts its area
-  less 6,000 um2 when the bits are shared out. The fence's regions are
+  of them, taken in order of bit and then class, 67,490 um2 in all.
+  Rectangle 1 counts its area less 3,000 um2 when the bits are shared out. The fence's regions are
   inclusive and the operand registers' region is exclusive.
 * Repair leaves the buffers behind the read select and route registers at
   their loads' centroid, where a read path can run north to one and back
