@@ -133,8 +133,9 @@ proc regfile_flops {block} {
 # Repair puts buffers behind the register file's read select and route registers wherever their loads pull them,
 # and a read path that ran north to such a buffer and back west spanned 700 um. A buffer whose path from its register
 # to one of its end loads would span more than pull_limit, with a select box cell and an operand register at their
-# far corners, moves to the point of its end loads' bounding box nearest the centre, deepest first. The others stay,
-# as moving every one crowded the centre until global route did not converge.
+# far corners, moves towards the point of its end loads' bounding box nearest the centre, deepest first, and only as
+# far as that limit needs. The others stay. Moving every one to that point, or every such one all the way, crowded
+# the centre until global route did not converge.
 proc pull_select_buffers {block} {
   global operand_half_width select_width select_half_height pull_limit
   set operands [operand_flops $block]
@@ -194,8 +195,25 @@ proc pull_select_buffers {block} {
       set worst [expr {max($worst, [path_reach $point $location $root $centre_x $centre_y $limits])}]
     }
     if {$worst <= [lindex $limits 3]} continue
-    set x [inner_corner [lmap point $points {lindex $point 0}] $centre_x]
-    set y [inner_corner [lmap point $points {lindex $point 1}] $centre_y]
+
+    # The least move towards that point that brings every path within the limit
+    set target_x [inner_corner [lmap point $points {lindex $point 0}] $centre_x]
+    set target_y [inner_corner [lmap point $points {lindex $point 1}] $centre_y]
+    lassign $location start_x start_y
+    set low 0.0
+    set high 1.0
+    for {set step 0} {$step < 12} {incr step} {
+      set middle [expr {($low + $high) / 2}]
+      set trial [list [expr {round($start_x + $middle * ($target_x - $start_x))}] \
+                      [expr {round($start_y + $middle * ($target_y - $start_y))}]]
+      set reach 0
+      foreach point $points {
+        set reach [expr {max($reach, [path_reach $point $trial $root $centre_x $centre_y $limits])}]
+      }
+      if {$reach <= [lindex $limits 3]} { set high $middle } else { set low $middle }
+    }
+    set x [expr {round($start_x + $high * ($target_x - $start_x))}]
+    set y [expr {round($start_y + $high * ($target_y - $start_y))}]
 
     # Loads on both sides of the centre put the cell at the centre. It then goes beside the operand registers,
     # into the select register box on its loads' side.
