@@ -70,7 +70,7 @@ Plan review
        within 490 um Manhattan of its centre, AND-OR selects with one-hot
        decodes.
      - The CI floorplan check of the fence and region, and the distance
-       script on the placed database (run release-1.5, 564.8 um at most);
+       script on the placed database (run rel15-6, 564.8 um at most);
        not yet run on a routed database of this floorplan.
    * - R6
      - serious
@@ -346,7 +346,7 @@ no flow run. The fixes below are in the specification and the flow.
        166.08 + 55.68 + 366.66 + 64.26 = 652.68 um.
      - The bound takes max(x, 166.08), so that box is dropped. Five boxes
        remain, 70,858 um2 a quadrant.
-     - The distance script on run release-1.5's placed database (564.8 um
+     - The distance script on run rel15-6's placed database (564.8 um
        at most) and after the tree (552.4 um in rel15-5). The routed
        database has not been measured yet.
    * - G2
@@ -362,7 +362,7 @@ no flow run. The fixes below are in the specification and the flow.
        without that step, a read select path ran north to a fanout buffer
        and back west over 699.9 um.
      - The distance script measures every pin on the routed database, added
-       cells included (run release-1.5).
+       cells included (run rel15-6).
    * - G3
      - moderate
      - With the centre in the middle of a row, edges snapped outward would
@@ -370,7 +370,7 @@ no flow run. The fixes below are in the specification and the flow.
      - The centre is taken on the row and site grid, and every box edge lies
        a whole number of rows from it (17, 16 and 13 rows). The specification
        says so.
-     - The region coordinates of run release-1.5's floorplan stage.
+     - The region coordinates of run rel15-6's floorplan stage.
    * - G4
      - moderate
      - The distance measure was not defined (bounding box or summed pin to
@@ -398,7 +398,7 @@ no flow run. The fixes below are in the specification and the flow.
        with decode and gates in the box (85% full before repair) stopped in
        legalisation with DPL-0016 (rel15-3).
      - The placed density: 56% and 51% of the two boxes by the cells within
-       them in run release-1.5.
+       them in run rel15-6.
    * - G7
      - minor
      - The write selects' box was undefined for a class with two quadrants,
@@ -443,7 +443,7 @@ behind the read select registers, was reviewed again the same way.
        through it would span 869 um.
      - The step takes the point of the loads' box nearest the centre, as
        the flow does, and the specification now says so.
-     - The distance script on run release-1.5's placed and final
+     - The distance script on run rel15-6's placed and final
        databases.
    * - K2
      - serious
@@ -452,7 +452,7 @@ behind the read select registers, was reviewed again the same way.
      - A moved buffer joins the region it lands in, and one that lands on
        the operand registers goes to the select register box of its half.
        Hold and repair cells of the ECO rounds are not moved.
-     - The distance script on run release-1.5's final database, which
+     - The distance script on run rel15-6's final database, which
        measures every added cell.
    * - K3
      - moderate
@@ -468,9 +468,9 @@ behind the read select registers, was reviewed again the same way.
        50% of the outline.
      - None; the 600 um limit bounds the fence.
      - Placed density by rectangle and global route overflow. In run
-       release-1.5 the rectangles held 69 to 91% by the cells within them,
+       rel15-6 the rectangles held 69 to 91% by the cells within them,
        and global route left 71 congested edges within 150 um of the
-       centre; run rel16 moves the decode out of the quadrants to relieve
+       centre; run rel15-7 moves the decode out of the quadrants to relieve
        it (``runs/regfile_floorplan.rst``).
    * - K5
      - moderate
@@ -503,5 +503,5 @@ behind the read select registers, was reviewed again the same way.
      - Nothing was said to run after the move.
      - Each move is followed by legalisation in the flow, and the distance
        script runs on the placed and final databases.
-     - Run release-1.5's placement log and distance results.
+     - Run rel15-6's placement log and distance results.
 

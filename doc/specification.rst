@@ -595,14 +595,14 @@ The trial placement runs before the freeze used a core of 2,189.76 x
   their loads' centroid, where a read path can run north to one and back
   west. After each repair before routing, every such buffer whose path from
   its register to one of its end loads would span more than 570 um, with
-  the lane select at the select box's far corner, moves to the point of its
-  end loads' bounding box nearest the centre, deepest first, so the paths
-  through it run outward from the register. A buffer whose end loads lie on
-  both sides of the centre in x and in y goes beside the operand registers,
-  into the select register box of its loads' half. A moved buffer joins the
-  region it lands in. The other buffers stay where repair put them, because
-  moving all of them crowded the centre until global route did not
-  converge.
+  the lane select at the select box's far corner, moves towards the point
+  of its end loads' bounding box nearest the centre, deepest first, and
+  only as far as brings its paths within 570 um. A buffer whose target lies
+  on the operand registers goes beside them instead, into the select
+  register box of its loads' half. A moved buffer joins the region it lands
+  in. The other buffers stay where repair put them, because moving all of
+  them, or each one all the way, crowded the centre until global route did
+  not converge.
 * Each lane's datapath sits in a rectangle of 307.2 x 690.48 um beside the
   widest part of the fence, lane 0 to the west and lane 1 to the east.
 * The crossbar's choice of the bank that returns to the map stream sits in a

@@ -629,3 +629,103 @@ says otherwise. A record of each run is in the file named in the last column.
      - 0
      - SIGNOFF PASS; skew 0.573 ns (own check PASS); every own check and the views check PASS; not a clean-checkout run
      - clock_tree.rst
+   * - rel15-1
+     - 0952787
+     - placement, stopped by RSZ-2008
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - placer's rebuffering failed in a fence box
+     - regfile_floorplan.rst
+   * - rel15-2
+     - 05e2883
+     - detailed routing, stopped
+     - +0.004
+     - 0
+     - \-
+     - 0
+     - \-
+     - 54.1%; distance 871.6 um at placement (read_select inverter in the far quadrant)
+     - regfile_floorplan.rst
+   * - rel15-3
+     - 2b666f8
+     - placement, stopped by DPL-0016
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - select register box overfilled
+     - regfile_floorplan.rst
+   * - rel15-4
+     - 986063f
+     - global route, stopped
+     - -0.028
+     - -0.052
+     - \-
+     - \-
+     - \-
+     - distance 699.9 um at placement (fanout buffer north of its loads)
+     - regfile_floorplan.rst
+   * - rel15-5
+     - 3ffe31c
+     - global route, stopped
+     - \-
+     - \-
+     - \-
+     - not converged
+     - \-
+     - distance 551.1 um at placement, 853 buffers moved
+     - regfile_floorplan.rst
+   * - rel15-6
+     - a0af4db
+     - global route and antenna repair, stopped
+     - -0.002
+     - -0.002
+     - \-
+     - 71 edges
+     - \-
+     - distance 564.8 um at placement; 54.1%
+     - regfile_floorplan.rst
+   * - rel15-7
+     - 3470420
+     - global route, stopped
+     - +0.012
+     - 0
+     - \-
+     - not converged
+     - \-
+     - distance 553.8 um at placement; 54.1%
+     - regfile_floorplan.rst
+   * - v1
+     - 3470420 with the gates in the select register box
+     - global route, 5 threads
+     - \-
+     - \-
+     - \-
+     - not converged
+     - \-
+     - trial
+     - regfile_floorplan.rst
+   * - v2
+     - 3470420 without the buffer move
+     - global route, 5 threads
+     - \-
+     - \-
+     - \-
+     - 0
+     - \-
+     - distance 872.7 um after the tree
+     - regfile_floorplan.rst
+   * - v3
+     - 3470420 with the inverters left free
+     - global route, 5 threads
+     - \-
+     - \-
+     - \-
+     - not converged
+     - \-
+     - trial
+     - regfile_floorplan.rst

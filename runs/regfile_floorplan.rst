@@ -13,7 +13,7 @@ its end registers lie within 598 um of each other.
 We rebuilt the floorplan so that each quadrant holds the bits of its own
 side's select box for the two classes of its half (specification,
 Floorplan). Five clean-checkout runs were started and stopped on the way to
-run release-1.5, each at the next fault at placement or global route. A
+run rel15-6, each at the next fault at placement or global route. A
 run of ddd2aba was stopped in synthesis, as its boxes took the far x of a
 box, not the select box's far edge, for a path's farthest pin (design
 review, G1).
@@ -70,6 +70,17 @@ Attempts
        inner boxes (northeast box 0 at 94%, east select box at 85% by
        location). Only buffers whose paths would span more than 570 um now
        move (a0af4db): 310 and then 136 of 853 at placement, 564.8 um.
+   * - rel15-6
+     - a0af4db
+     - antenna repair after global route, 71 congested edges left, each
+       incremental reroute of the repair taking over 15 minutes
+     - See Congestion below. The read decode was given a box of its own
+       on the centre line beyond the select registers (3470420).
+   * - rel15-7
+     - 3470420
+     - global route, not converged after 74 iterations
+     - Placement read 553.8 um and WNS +0.012 ns, so the decode box was not
+       the cause. Trials v1 to v3 below found it.
 
 On rel15-4's placed database, with the move applied and legalised in a
 session of its own, the distance check read 549.6 um with every buffer
@@ -79,14 +90,42 @@ step of a0af4db (269 buffers moved, 94 um at most).
 Congestion
 ----------
 
-Run release-1.5 (a0af4db) still ended global route with 71 congested edges
-(101 overflow, Metal3 21, Metal4 8, Metal5 72), and the flow passed them to
-detailed routing without the stage's repair, as it does for any overflow.
-Every congested edge lies within 150 um of the centre in x and 100 um of it
-in y, around the select boxes and the north select register box, on nets
-of the lanes' operand registers, the crossbar's bank returns, the class
-words and the read decode. Run rel15-2's floorplan had the decode in the
-select register box, and its global route ended without overflow after 17
-iterations; with the decode in the quadrant boxes, its nets now cross
-the centre strip to the registers. This was not tried again in this
-series.
+Run rel15-6 (a0af4db) ended global route with 71 congested edges (101
+overflow, Metal3 21, Metal4 8, Metal5 72), and the flow passed them on
+without the stage's repair, as it does for any overflow. Every congested
+edge lies within 150 um of the centre in x and 100 um of it in y, around
+the select boxes and the north select register box, on nets of the lanes'
+operand registers, the crossbar's bank returns, the class words and the
+read decode. Run rel15-2's floorplan had ended global route without
+overflow after 17 iterations. Moving the decode out of the quadrants
+(rel15-7) did not help, so three trials on the floorplan of 3470420, each
+from an empty build folder to global route on 5 threads, tested the other
+changes since rel15-2 one at a time:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 40 50
+
+   * - trial
+     - change
+     - global route
+   * - v1
+     - clock gates in the select register box
+     - not converged after 57 iterations, the trunk's non-default rule
+       dropped
+   * - v2
+     - no buffer move
+     - 0 overflow after 26 iterations (Metal3 44.4%), but the tree's
+       database read ``from read_select worst 872.7 um, 200 paths from 19
+       flops over 600 um``
+   * - v3
+     - the inverters behind the select registers left free
+     - not converged after 54 iterations
+
+The buffer move crowded the centre: every buffer over the limit went all
+the way to the point of its loads' box nearest the centre, and those with
+loads on both sides piled beside the operand registers. Commit 0e1dd94
+moves each one only as far as its paths need, found by bisection. On v2's
+placed database that moves 263 of 820 buffers, legalisation moves no cell
+more than 104.2 um, and every read path is within 567.6 um. Run rel15-8
+(0e1dd94, from a clean checkout) started at 09:25 on 23 December.
