@@ -334,6 +334,50 @@ foreach inst [$block getInsts] {
 }
 puts "register file: $placed flops and $gates clock gate cells in the fence"
 
+# READ SELECT FANOUT BY SIDE
+# A read select line reaches the 16:1 selects of both quadrants of its half. Each such net gets one buffer for each
+# side in the select register box, driving that side's loads, so the trees that repair builds stay on one side. With
+# one tree for both sides, repair and the buffer move piled buffers beside the operand registers, and global route
+# did not converge at the centre.
+set side_master [[ord::get_db] findMaster sg13g2_buf_2]
+set side_buffers 0
+set fanout_nets {}
+foreach {inst class} $read_registers {
+  if {![string match *read_select* [$inst getName]]} continue
+  lappend fanout_nets [list [[$inst findITerm Q] getNet] [$inst getGroup]]
+  foreach cell [[$inst getGroup] getInsts] {
+    if {![regexp {^sg13g2_(inv|buf)} [[$cell getMaster] getName]]} continue
+    set input [lindex [lmap term [$cell getITerms] {if {[$term isInputSignal]} {set term} else continue}] 0]
+    if {[$input getNet] eq [[$inst findITerm Q] getNet]} {
+      foreach term [$cell getITerms] { if {[$term isOutputSignal]} { lappend fanout_nets [list [$term getNet] [$inst getGroup]] } }
+    }
+  }
+}
+foreach entry $fanout_nets {
+  lassign $entry net group
+  set loads [dict create west {} east {}]
+  foreach term [$net getITerms] {
+    set load_group [[$term getInst] getGroup]
+    if {![$term isInputSignal] || $load_group eq "NULL"} continue
+    if {[regexp {^regfile_\w+_(west|east)_b\d+_group$} [$load_group getName] -> side]} { dict lappend loads $side $term }
+  }
+  if {![llength [dict get $loads west]] || ![llength [dict get $loads east]]} continue
+  foreach side {west east} sign_x {-1 1} {
+    set name [string map {/ _} [$net getName]]_$side
+    set buffer [odb::dbInst_create $block $side_master u_regfile/fanout_$name]
+    set side_net [odb::dbNet_create $block u_regfile/fanout_$name]
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm X] connect $side_net
+    foreach term [dict get $loads $side] {
+      $term disconnect
+      $term connect $side_net
+    }
+    $group addInst $buffer
+    incr side_buffers
+  }
+}
+puts "register file: $side_buffers buffers split [llength $fanout_nets] read select nets by side"
+
 # Each bank's registers sit in a strip of rows beside its pin face, just outside the halo, so the macro's data
 # outputs drive short wires into their capture registers.
 set bank_rows 6
