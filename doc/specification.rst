@@ -591,6 +591,11 @@ The trial placement runs before the freeze used a core of 2,189.76 x
   of them, taken in order of bit and then class, 67,490 um2 in all.
   Rectangle 1 counts its area less 3,000 um2 when the bits are shared out. The fence's regions are
   inclusive and the operand registers' region is exclusive.
+* Each read select line whose 16:1 select loads lie in both quadrants of
+  its half is split in the select register box, one buffer for each side,
+  so the buffer trees that repair builds below it stay on one side. With
+  one tree for both sides, its buffers piled up beside the operand
+  registers and global route did not converge at the centre.
 * Repair leaves the buffers behind the read select and route registers at
   their loads' centroid, where a read path can run north to one and back
   west. After each repair before routing, every such buffer whose path from
@@ -600,9 +605,7 @@ The trial placement runs before the freeze used a core of 2,189.76 x
   only as far as brings its paths within 570 um. A buffer whose target lies
   on the operand registers goes beside them instead, into the select
   register box of its loads' half. A moved buffer joins the region it lands
-  in. The other buffers stay where repair put them, because moving all of
-  them, or each one all the way, crowded the centre until global route did
-  not converge.
+  in. The other buffers stay where repair put them.
 * Each lane's datapath sits in a rectangle of 307.2 x 690.48 um beside the
   widest part of the fence, lane 0 to the west and lane 1 to the east.
 * The crossbar's choice of the bank that returns to the map stream sits in a
