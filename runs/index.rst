@@ -729,3 +729,23 @@ says otherwise. A record of each run is in the file named in the last column.
      - \-
      - trial
      - regfile_floorplan.rst
+   * - rel15-8
+     - 0e1dd94
+     - global route, stopped
+     - -0.003
+     - -0.003
+     - \-
+     - 85 edges
+     - \-
+     - distance 573.9 um after the tree
+     - regfile_floorplan.rst
+   * - rel15-9
+     - 6ab877f
+     - global route, stopped
+     - +0.002
+     - 0
+     - \-
+     - 119 edges
+     - \-
+     - distance 584.0 um after the tree
+     - regfile_floorplan.rst

@@ -127,5 +127,36 @@ the way to the point of its loads' box nearest the centre, and those with
 loads on both sides piled beside the operand registers. Commit 0e1dd94
 moves each one only as far as its paths need, found by bisection. On v2's
 placed database that moves 263 of 820 buffers, legalisation moves no cell
-more than 104.2 um, and every read path is within 567.6 um. Run rel15-8
-(0e1dd94, from a clean checkout) started at 09:25 on 23 December.
+more than 104.2 um, and every read path is within 567.6 um.
+
+Run rel15-8 (0e1dd94) placed at -0.003 ns and read 573.9 um after the tree,
+but global route still ended with 85 congested edges (136 overflow) after
+two rounds of 30 iterations and four trunk nets stripped of their
+non-default rule. Of those edges, 56 lie within 100 um of the centre in x
+and y, over the operand registers and the select boxes, and 28 more 100 to
+200 um east or west of it. Counted by net,
+the crossbar's return select and its repair buffers (``u_bank_xbar``, 869
+entries) outnumber the register file's (242) and the lanes' (316), so the
+moved buffers tip over a centre that the crossbar's selects already fill.
+
+Run rel15-9 (6ab877f) splits each read select line by side in the select
+register box, so that no repair tree spans both quadrants. It placed at
++0.002 ns and read 584.0 um after the tree, with 300 buffers moved there,
+but global route ended worse, with 119 congested edges (148 overflow): 78
+within 100 um of the centre in x and y and 39 more within 200 um in x. By
+net the crossbar again leads (1,188 entries, against 476 of the register
+file and 609 of the lanes). The split was therefore not the cure, and the
+run was stopped there.
+
+What is open
+------------
+
+* A layout of the new floorplan that routes. Global route converged only
+  without the buffer move (v2), where a read path spans 872.7 um. The next
+  attempt should keep the moved buffers out of the select boxes and the
+  operand registers' surroundings, where the crossbar's selects are, for
+  example by bounding the move's target to the fence's rectangles and the
+  select register and decode boxes, or give the crossbar's return select
+  more room.
+* Detailed routing, the ECO rounds, sign-off and the own checks on such a
+  layout, the distance check on its routed database among them.
