@@ -334,13 +334,19 @@ foreach inst [$block getInsts] {
 }
 puts "register file: $placed flops and $gates clock gate cells in the fence"
 
-# READ SELECT FANOUT BY SIDE
-# A read select line reaches the 16:1 selects of both quadrants of its half. Each such net gets one buffer for each
-# side in the select register box, driving that side's loads, so the trees that repair builds stay on one side. With
-# one tree for both sides, repair and the buffer move piled buffers beside the operand registers, and global route
-# did not converge at the centre.
-set side_master [[ord::get_db] findMaster sg13g2_buf_2]
+# READ SELECT FANOUT BY SIDE AND BOX
+# A read select line reaches the 16:1 selects of its class's bits in both quadrants of its half, spread over each
+# quadrant's rectangles. Each such net gets one buffer for each side in the select register box, and that buffer
+# drives one buffer in each rectangle of the side that holds loads, which drives the loads there. The net between
+# them is held from repair, so no cell stands on it outside the select register box and the rectangles, and every
+# tree that repair builds later serves the loads of one rectangle and stays inside it. A read path then keeps within
+# the bound that sized its rectangle. Left to repair, a tree over a quadrant's rectangles put buffers beside loads of
+# another rectangle, paths through them spanned up to 872 um, and moving them inward crowded the centre until global
+# route did not converge.
+set side_master [[ord::get_db] findMaster sg13g2_buf_4]
+set box_master [[ord::get_db] findMaster sg13g2_buf_2]
 set side_buffers 0
+set box_buffers 0
 set fanout_nets {}
 foreach {inst class} $read_registers {
   if {![string match *read_select* [$inst getName]]} continue
@@ -353,30 +359,54 @@ foreach {inst class} $read_registers {
     }
   }
 }
+set split_nets 0
+set side_nets {}
 foreach entry $fanout_nets {
   lassign $entry net group
   set loads [dict create west {} east {}]
   foreach term [$net getITerms] {
     set load_group [[$term getInst] getGroup]
     if {![$term isInputSignal] || $load_group eq "NULL"} continue
-    if {[regexp {^regfile_\w+_(west|east)_b\d+_group$} [$load_group getName] -> side]} { dict lappend loads $side $term }
+    if {[regexp {^regfile_\w+_(west|east)_b\d+_group$} [$load_group getName] -> side]} {
+      dict lappend loads $side [list $load_group $term]
+    }
   }
-  if {![llength [dict get $loads west]] || ![llength [dict get $loads east]]} continue
-  foreach side {west east} sign_x {-1 1} {
-    set name [string map {/ _} [$net getName]]_$side
-    set buffer [odb::dbInst_create $block $side_master u_regfile/fanout_$name]
-    set side_net [odb::dbNet_create $block u_regfile/fanout_$name]
+  if {![llength [dict get $loads west]] && ![llength [dict get $loads east]]} continue
+  incr split_nets
+  set net_name [string map {/ _} [$net getName]]
+  foreach side {west east} {
+    if {![llength [dict get $loads $side]]} continue
+    set name u_regfile/fanout_${net_name}_$side
+    set buffer [odb::dbInst_create $block $side_master $name]
+    set side_net [odb::dbNet_create $block $name]
     [$buffer findITerm A] connect $net
     [$buffer findITerm X] connect $side_net
-    foreach term [dict get $loads $side] {
-      $term disconnect
-      $term connect $side_net
-    }
+    lappend side_nets $side_net
     $group addInst $buffer
     incr side_buffers
+    set by_box [dict create]
+    foreach pair [dict get $loads $side] {
+      lassign $pair load_group term
+      dict lappend by_box [$load_group getName] $term
+    }
+    foreach box_name [lsort [dict keys $by_box]] {
+      set box_group [$block findGroup $box_name]
+      regexp {_(b\d+)_group$} $box_name -> box
+      set box_buffer [odb::dbInst_create $block $box_master ${name}_$box]
+      set box_net [odb::dbNet_create $block ${name}_$box]
+      [$box_buffer findITerm A] connect $side_net
+      [$box_buffer findITerm X] connect $box_net
+      foreach term [dict get $by_box $box_name] {
+        $term disconnect
+        $term connect $box_net
+      }
+      $box_group addInst $box_buffer
+      incr box_buffers
+    }
   }
 }
-puts "register file: $side_buffers buffers split [llength $fanout_nets] read select nets by side"
+foreach side_net $side_nets { $side_net setDoNotTouch 1 }
+puts "register file: $split_nets read select nets split by $side_buffers side buffers and $box_buffers rectangle buffers"
 
 # Each bank's registers sit in a strip of rows beside its pin face, just outside the halo, so the macro's data
 # outputs drive short wires into their capture registers.

@@ -30,7 +30,7 @@ set select_width 110.4                   ;# lane selects beside the operand regi
 set select_half_height 64.26            ;# seventeen rows
 set regfile_fence_radius 474.06         ;# regfile_distance less operand_half_width and select_half_height
 set regfile_distance 594.0              ;# read path pin extent, 6 um inside the limit for cells the flow adds
-set pull_limit 570.0                     ;# read path reach beyond which a buffer behind a read select register moves
+set pull_limit $regfile_distance          ;# read path reach beyond which a buffer behind a read select register moves
 set regfile_control_area 3000.0         ;# a class's write selects and decode, and its gates, about 2,500 um2 after scan
 set lane_width 307.2
 set lane_half_height 345.24             ;# 91 rows each side
@@ -130,12 +130,12 @@ proc regfile_flops {block} {
   return $found
 }
 
-# Repair puts buffers behind the register file's read select and route registers wherever their loads pull them,
-# and a read path that ran north to such a buffer and back west spanned 700 um. A buffer whose path from its register
-# to one of its end loads would span more than pull_limit, with a select box cell and an operand register at their
-# far corners, moves towards the point of its end loads' bounding box nearest the centre, deepest first, and only as
-# far as that limit needs. The others stay. Moving every one to that point, or every such one all the way, crowded
-# the centre until global route did not converge.
+# The floorplan buffers each read select line once for each rectangle that it reaches, so repair's trees stay inside
+# one rectangle and the read paths within the bound that sized it. This guard finds any buffer behind a read select
+# or route register whose path from its register to one of its end loads would still span more than pull_limit,
+# with a select box cell and an operand register at their far corners, and moves it towards the point of its end
+# loads' bounding box nearest the centre, deepest first, and only as far as that limit needs; it reports how many
+# it moved. Moving hundreds of buffers inward crowded the centre until global route did not converge.
 proc pull_select_buffers {block} {
   global operand_half_width select_width select_half_height pull_limit
   set operands [operand_flops $block]
