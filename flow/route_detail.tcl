@@ -23,7 +23,7 @@ detailed_route {*}$route_args
 set rounds 0
 while {[check_antennas] && $rounds < 2} {
   remove_fillers
-  repair_antennas sg13g2_antennanp -iterations 1 -ratio_margin 30
+  repair_antennas_released sg13g2_antennanp -iterations 1 -ratio_margin 30
   filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
   global_connect
   detailed_route {*}$route_args

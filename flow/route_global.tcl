@@ -46,6 +46,6 @@ report_tns
 report_checks -path_delay max -format full_clock_expanded -fields {fanout cap slew}
 
 # ANTENNAS
-repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 30
+repair_antennas_released sg13g2_antennanp -iterations 5 -ratio_margin 30
 check_antennas
 write_db $flow_build/route_global.odb

@@ -233,6 +233,15 @@ proc pull_select_buffers {block} {
   puts "register file: [llength $tree] buffers behind the read select and route registers, $moved moved inward"
 }
 
+# The read select nets between the side and rectangle buffers are held from repair, and antenna repair cannot attach
+# a diode to a held net (ODB-0373), so every held net is released while it runs.
+proc repair_antennas_released {args} {
+  set held [lmap net [[ord::get_db_block] getNets] {expr {[$net isDoNotTouch] ? $net : [continue]}}]
+  foreach net $held { $net setDoNotTouch 0 }
+  repair_antennas {*}$args
+  foreach net $held { $net setDoNotTouch 1 }
+}
+
 # Extent of a read path through a buffer to an end load, in the load's quadrant, with the select box cell at its far
 # corner and the operand register at the far side.
 proc path_reach {load buffer root centre_x centre_y limits} {

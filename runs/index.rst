@@ -749,3 +749,23 @@ says otherwise. A record of each run is in the file named in the last column.
      - \-
      - distance 584.0 um after the tree
      - regfile_floorplan.rst
+   * - t1
+     - 6ab877f without the buffer move
+     - global route, 6 threads
+     - -0.17 (global route)
+     - -0.96
+     - +0.07
+     - 0
+     - \-
+     - distance 682.7 um at global route
+     - regfile_floorplan.rst
+   * - t2
+     - fcabced
+     - global route, 8 threads
+     - -0.13 (global route)
+     - -0.71
+     - +0.05
+     - 0
+     - \-
+     - distance 569.2 um after the tree
+     - regfile_floorplan.rst

@@ -148,15 +148,44 @@ net the crossbar again leads (1,188 entries, against 476 of the register
 file and 609 of the lanes). The split was therefore not the cure, and the
 run was stopped there.
 
-What is open
-------------
+Buffering by rectangle
+----------------------
 
-* A layout of the new floorplan that routes. Global route converged only
-  without the buffer move (v2), where a read path spans 872.7 um. The next
-  attempt should keep the moved buffers out of the select boxes and the
-  operand registers' surroundings, where the crossbar's selects are, for
-  example by bounding the move's target to the fence's rectangles and the
-  select register and decode boxes, or give the crossbar's return select
-  more room.
-* Detailed routing, the ECO rounds, sign-off and the own checks on such a
-  layout, the distance check on its routed database among them.
+Two trials from run rel15-9's synthesis to global route separated the two
+causes. Trial t1 (6ab877f with the move's limit set out of reach, 6
+threads) converged at global route with 0 overflow (Metal3 44.1%), so the
+side split does not crowd the centre and the moved buffers did. Its
+distance check on the global route database read ``from read_select worst
+682.7 um, 131 paths from 15 flops over 600 um``: a repair tree over a
+quadrant's rectangles put a buffer 262 um north of the centre that drove
+loads in the rectangle beside the select box.
+
+Commit fcabced therefore buffers each read select line once for each
+rectangle that it reaches, behind the side buffer, and holds the net
+between them from repair (122 nets, 240 side and 930 rectangle buffers).
+Each repair tree then serves one rectangle and stays in it. The move
+remains as a guard at 594 um. Trial t2 (fcabced, 8 threads):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - figure
+     - rel15-9 (6ab877f)
+     - t2 (fcabced)
+   * - buffers moved at placement, tree, global route
+     - 300 at placement and the tree
+     - 0, 0, 5
+   * - WNS after placement
+     - +0.002 ns
+     - -0.005 ns
+   * - distance after the tree
+     - 584.0 um
+     - 569.2 um (from entry_q), read_select 556.5 um
+   * - global route
+     - 119 congested edges
+     - 0 overflow, Metal2 53.1%, Metal3 43.9%
+   * - WNS after global route repair
+     - not reached
+     - -0.13 ns on global route parasitics
+
