@@ -505,3 +505,96 @@ behind the read select registers, was reviewed again the same way.
        script runs on the placed and final databases.
      - Run rel15-6's placement log and distance results.
 
+
+Review of the buffering by rectangle
+------------------------------------
+
+The read select lines' buffering by rectangle of commit fcabced, with the
+buffer move kept as a guard, was reviewed from the requirements and the
+changed specification in the same way. The reviewer ran two read-only
+OpenROAD probes on placed databases and no flow or sign-off run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 10 34 25 25
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - test or run
+   * - L1
+     - none
+     - The bound of every rectangle is 593.64 um, for example from the
+       select register at (+55.68, 124.74) through rectangle 1's far corner
+       at (-348.96, 124.74) and the lane select at (-166.08, -64.26) to an
+       operand register at (+55.68, -49.14). A read route path spans at
+       most 521.16 um.
+     - None needed.
+     - The distance script on run rel19's final database.
+   * - L2
+     - serious
+     - A probe cell put into the placed database without a group and
+       legalised as the later stages do landed outside its rectangle, and
+       one at an operand register's D pin landed 300 um south, since only
+       the placement stage adds new cells to their region.
+     - The regions end with placement, before the scan chains are
+       stitched, so after that stage the legaliser keeps no cell out of a
+       fence and puts added cells at the nearest free site. The
+       specification now says so, and says that the guard runs before the
+       tree's hold repair.
+     - The distance script on run rel19's routed and final databases,
+       which measures every cell that the tree, hold repair and the ECO
+       rounds add.
+   * - L3
+     - none
+     - A held side net reaches about 970 um of Steiner length at most,
+       about 0.20 pF against the 1.2 pF limit of its buffer, with a slew of
+       0.6 ns or less.
+     - None needed.
+     - Sign-off's slew and capacitance checks on run rel19.
+   * - L4
+     - moderate
+     - A side net has up to five rectangle buffers, and each antenna diode
+       counts as one more load, so four diodes on one net would break the
+       fanout limit of 8.
+     - Open until the routed database is read. A global route trial of
+       the floorplan inserted 3 diodes over the whole block.
+     - Sign-off's fanout check on run rel19, and a count of the loads on
+       the 240 side nets of its final database.
+   * - L5
+     - minor
+     - The specification said that a read select path has no cell outside
+       the select register box and its rectangle but the lane select and
+       the operand register. Its class word is repaired too, and its
+       buffers lie outside both.
+     - Reworded: no such cell until the class word.
+     - The distance script, which follows every cell of the class word.
+   * - L6
+     - minor
+     - The split is made for each net, not each line, so a line with an
+       inverted copy gets two buffers in each rectangle (930 buffers, where
+       one for each line would give 640). Every line reaches all five
+       rectangles of each side.
+     - The specification counts nets.
+     - The floorplan log's count.
+   * - L7
+     - none
+     - Side buffers sit in the select register box, which the guard skips,
+       and a rectangle tree's target point lies inside its own rectangle,
+       so the guard does not pull cells into the centre.
+     - None needed.
+     - The guard's count in the placement, tree and global route logs.
+   * - L8
+     - none
+     - The read select path's depth at the slow corner is about 4.2 ns of
+       the 8.33 ns period by the reviewer's estimate, with about one buffer
+       stage added.
+     - None needed.
+     - Sign-off's setup check on run rel19.
+   * - L9
+     - none
+     - Clock-tree cells and diodes have no arc on a read path, so the
+       distance script does not count them.
+     - None needed.
+     - None needed.

@@ -591,27 +591,33 @@ The trial placement runs before the freeze used a core of 2,189.76 x
   of them, taken in order of bit and then class, 67,490 um2 in all.
   Rectangle 1 counts its area less 3,000 um2 when the bits are shared out. The fence's regions are
   inclusive and the operand registers' region is exclusive.
-* Each read select line is buffered once for each rectangle that it
-  reaches. In the select register box it gets one buffer for each side
+* Each net that carries a read select line to its 16:1 selects, from the
+  register or from an inverter beside it, is buffered once for each
+  rectangle that it reaches (122 nets, so a line with an inverted copy has
+  two). In the select register box the net gets one buffer for each side
   that holds its loads, and that buffer drives one buffer in each of the
   side's rectangles that holds loads, which drives the loads there. The net
-  between the two is held from repair, so the only cells on a read select
-  path outside the select register box and the load's rectangle are the
-  lane select and the operand register, and each tree that repair builds
-  later serves one rectangle. Left to repair, a tree over several
-  rectangles put buffers beside another rectangle's loads, and a read path
-  through them spanned 682.7 um at global route (trial t1, run records of
-  the register file floorplan).
-* After each repair before routing, a guard finds any buffer behind a read
+  between the two is held from repair, so a read select path has no cell
+  outside the select register box and the load's rectangle until its class
+  word, and each tree that repair builds later serves one rectangle. Left to
+  repair, a tree over several rectangles put buffers beside another
+  rectangle's loads, and a read path through them spanned 682.7 um at
+  global route (trial t1, run records of the register file floorplan).
+* A guard runs after the repairs at placement, after the tree's setup
+  repair and after the repair at global route. It finds any buffer behind a read
   select or route register whose path from its register to one of its end
   loads would span more than 594 um, with the lane select at the select
   box's far corner, and moves it towards the point of its end loads'
   bounding box nearest the centre, deepest first, and only as far as brings
   its paths within 594 um. A buffer whose target lies on the operand
   registers goes beside them instead, into the select register box of its
-  loads' half. A moved buffer joins the region it lands in. Moving hundreds
+  loads' half. At placement a moved buffer joins the region it lands in. Moving hundreds
   of buffers this way crowded the centre until global route did not
   converge, so the buffering above keeps the guard's count near zero.
+* The regions end with placement, before the scan chains are stitched, so
+  the cells that the tree, hold repair and the ECO rounds add are held by no
+  fence and the legaliser puts them at the nearest free site. The distance
+  check on the routed database covers them.
 * Each lane's datapath sits in a rectangle of 307.2 x 690.48 um beside the
   widest part of the fence, lane 0 to the west and lane 1 to the east.
 * The crossbar's choice of the bank that returns to the map stream sits in a
