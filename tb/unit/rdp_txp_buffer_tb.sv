@@ -161,7 +161,42 @@ module rdp_txp_buffer_tb;
     job_valid = 1'b0;
   endtask
 
+  // One symbol through the engine once its set is ready. A symbol whose set
+  // is missing stays at the FIFO head and no job starts.
+  task automatic process_symbol(input logic [15:0] frame, input int symbol, output bit paired);
+    wanted_head(frame, symbol);
+    idle(3);
+    paired = set_ready;
+    check(paired, $sformatf("set_ready for symbol %0d of frame %0d", symbol, frame));
+    if (paired) begin
+      job_load(frame, symbol);
+      check_indices(frame, symbol);
+      job_release();
+    end
+  endtask
+
+  // The mapper sends each set in the gap before its symbol, while the
+  // decimator receives the next symbol. The frame stops at a missing set,
+  // because the bench does not model the drop that would follow.
+  task automatic process_sets(input logic [15:0] frame, input int first, input int last);
+    bit paired;
+    for (int s = first; s <= last; s++) begin
+      send_sets(frame, 8 * s, 8);
+      if (s < 31) begin
+        run_symbol = 5'(s + 1);
+      end else begin
+        frame_running = 1'b0;
+      end
+      process_symbol(frame, s, paired);
+      if (!paired) begin
+        break;
+      end
+    end
+  endtask
+
   initial begin
+    bit paired;
+
     errors = 0;
 
     // RESET RELEASE
@@ -372,6 +407,69 @@ module rdp_txp_buffer_tb;
     idle(5);
     check(set_discards == 0, $sformatf("sets of the frame after the first marker kept, got %0d discarded", set_discards));
     check(txp_ready == 1'b0, "buffer still full after the first marker");
+
+    // MAPPER 32767 FRAMES AHEAD
+    // The decimator sends frames 50000, 50001 and 17232, which is 50000 plus
+    // 32768 across the wrap. The mapper sends the sets of frames 50000 and
+    // 17232 only. Set 0 of frame 17232 arrives while set 31 of frame 50000 is
+    // in use, and must wait for the release instead of being judged against
+    // frame 50000. Frame 50001 is then dropped for want of its set, and frame
+    // 17232 pairs with every one of its sets.
+    reset_pulse();
+    set_discards = 0;
+    no_index = 0;
+    drops_in_job = 0;
+    last_marker_valid = 1'b1;
+    last_marker_frame = 16'd50000;
+    frame_running = 1'b1;
+    run_frame = 16'd50000;
+    run_symbol = 5'd0;
+
+    // Frame 50000 to symbol 30
+    process_sets(16'd50000, 0, 30);
+    check(set_discards == 0 && no_index == 0, "symbols 0 to 30 of frame 50000 pair with their sets");
+
+    // Symbol 31 of frame 50000
+    send_sets(16'd50000, 248, 8);
+    frame_running = 1'b0;
+    wanted_head(16'd50000, 31);
+    idle(3);
+    check(set_ready == 1'b1, "set_ready for symbol 31 of frame 50000");
+    job_load(16'd50000, 31);
+
+    // Frame 50001 waits
+    last_marker_frame = 16'd50001;
+    frame_running = 1'b1;
+    run_frame = 16'd50001;
+    run_symbol = 5'd1;
+    wanted_head(16'd50001, 0);
+    send_sets(16'd17232, 0, 8);
+    idle(3);
+    check(set_discards == 0, $sformatf("set 0 of frame 17232 kept while set 31 of frame 50000 is in use, got %0d discarded", set_discards));
+    check(txp_ready == 1'b0, "buffer full with set 0 of frame 17232 behind the set in use");
+    check(set_ready == 1'b0 && no_index == 0, "frame 50001 waits while the job runs");
+    check_indices(16'd50000, 31);
+    job_release();
+    idle(3);
+    check(no_index == 1 && drops_in_job == 0, $sformatf("frame 50001 dropped once after the release, got %0d", no_index));
+    check(drop_frame == 16'd50001, "drop names frame 50001");
+    check(sym_valid == 1'b0, "waiting head of frame 50001 removed");
+    check(set_discards == 0, "set 0 of frame 17232 is ahead of frame 50001 and kept");
+    check(txp_ready == 1'b1, "release frees a slot");
+
+    // Frame 17232 after the drop
+    frame_running = 1'b0;
+    idle(3);
+    last_marker_frame = 16'd17232;
+    frame_running = 1'b1;
+    run_frame = 16'd17232;
+    run_symbol = 5'd1;
+    process_symbol(16'd17232, 0, paired);
+    if (paired) begin
+      process_sets(16'd17232, 1, 31);
+    end
+    idle(3);
+    check(set_discards == 0 && no_index == 1, $sformatf("frame 17232 pairs with all its sets, got %0d discarded and %0d dropped", set_discards, no_index));
 
     if (errors == 0) begin
       $display("UNIT PASS");
