@@ -531,7 +531,7 @@ OpenROAD probes on placed databases and no flow or sign-off run.
        operand register at (+55.68, -49.14). A read route path spans at
        most 521.16 um.
      - None needed.
-     - The distance script on run rel19's final database.
+     - The distance script on run rel15-10's final database.
    * - L2
      - serious
      - A probe cell put into the placed database without a group and
@@ -543,7 +543,7 @@ OpenROAD probes on placed databases and no flow or sign-off run.
        fence and puts added cells at the nearest free site. The
        specification now says so, and says that the guard runs before the
        tree's hold repair.
-     - The distance script on run rel19's routed and final databases,
+     - The distance script on run rel15-10's routed and final databases,
        which measures every cell that the tree, hold repair and the ECO
        rounds add.
    * - L3
@@ -552,16 +552,16 @@ OpenROAD probes on placed databases and no flow or sign-off run.
        about 0.20 pF against the 1.2 pF limit of its buffer, with a slew of
        0.6 ns or less.
      - None needed.
-     - Sign-off's slew and capacitance checks on run rel19.
+     - Sign-off's slew and capacitance checks on run rel15-10.
    * - L4
      - moderate
      - A side net has up to five rectangle buffers, and each antenna diode
        counts as one more load, so four diodes on one net would break the
        fanout limit of 8.
-     - Open until the routed database is read. A global route trial of
-       the floorplan inserted 3 diodes over the whole block.
-     - Sign-off's fanout check on run rel19, and a count of the loads on
-       the 240 side nets of its final database.
+     - Open. On run rel15-10's routed database two of the 240 side nets
+       carry five diodes each, ten loads with the five rectangle buffers.
+     - Sign-off's fanout check, and a count of the loads on the 240 side
+       nets of the final database.
    * - L5
      - minor
      - The specification said that a read select path has no cell outside
@@ -591,7 +591,7 @@ OpenROAD probes on placed databases and no flow or sign-off run.
        the 8.33 ns period by the reviewer's estimate, with about one buffer
        stage added.
      - None needed.
-     - Sign-off's setup check on run rel19.
+     - Sign-off's setup check on run rel15-10.
    * - L9
      - none
      - Clock-tree cells and diodes have no arc on a read path, so the

@@ -769,3 +769,13 @@ says otherwise. A record of each run is in the file named in the last column.
      - \-
      - distance 569.2 um after the tree
      - regfile_floorplan.rst
+   * - rel15-10
+     - cd08bfc
+     - detailed route, 0 violations; ECO round running
+     - -0.79 (extracted, before the ECO)
+     - -10.47
+     - +0.02
+     - 0
+     - 0
+     - 54.3% placed, distance 569.2 um routed
+     - regfile_floorplan.rst

@@ -189,3 +189,69 @@ remains as a guard at 594 um. Trial t2 (fcabced, 8 threads):
      - not reached
      - -0.13 ns on global route parasitics
 
+Run rel15-10
+------------
+
+Run rel15-10 ran ``make views`` on commit cd08bfc from a clean checkout
+with an empty build folder and an empty ``HOME``, on 8 threads. The
+documents and the unit bench changed after cd08bfc, but no flow input.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 14 56
+
+   * - stage
+     - ended
+     - figures
+   * - synthesis to placement
+     - 14:09
+     - 122 read select nets split by 240 side and 930 rectangle buffers;
+       WNS -0.005 ns, 70,664 cells, 54.3%; the CI floorplan check passes
+       (574.20 um by its estimate); the guard moved no buffer
+   * - tree
+     - 14:13
+     - the guard moved no buffer
+   * - global route
+     - 14:17
+     - no overflow (29.9% used); after repair -0.13 ns setup (TNS
+       -0.71 ns) and +0.05 ns hold on the fitted estimate; the guard moved
+       5 buffers; distance 569.2 um
+   * - detailed route
+     - 16:27
+     - 31,175 violations after the first pass, 24 to 5 from the tenth to
+       the twentieth pass, all Metal2 shorts and spacing at the pins of the
+       east select box, then 0; two antenna rounds (15 and 1 diodes)
+   * - ECO round
+     - not ended when this was written
+     - before the round, on the routed database's extraction: setup
+       -0.79 ns, TNS -10.47 ns, hold +0.02 ns; 500 hold endpoints, 510
+       setup path pins, 20 slow drivers and 9 unbuffered ports read, 566
+       cells changed
+
+Detailed routing took 2 h 10 min, against 42 min in run release-1.4.
+
+The worst setup path runs from the sequencer's write address phase
+(``u_sequencer/tag_phase_q``) to ``u_regfile/write_select[0]``, in the
+northwest quadrant's rectangle 1. The sequencer's cells stand free, and
+the path zigzags between x = 1,221 and 1,793 um through 16 buffers and
+gates, with 0.6 to 0.8 ns stages where a weak gate drives a long wire
+(``_1140_`` nand3_1, ``_1146_`` nand2_1, ``_4928_`` xor2_1). The global
+route estimate read this path at -0.13 ns, so the fitted estimate misjudges
+the detours of the routed wires in the crowded centre.
+
+.. code-block:: none
+
+   from entry_q      worst  569.2 um,     0 paths from    0 flops over 600 um
+   from read_route   worst  368.6 um,     0 paths from    0 flops over 600 um
+   from read_select  worst  556.5 um,     0 paths from    0 flops over 600 um
+   worst register file to operand extent: 569.2 um (limit 600 um), 22 s
+   DISTANCE PASS
+
+That is the distance check on the routed database (``route.odb``). On the
+same database two of the 240 held side nets carry five antenna diodes each,
+ten loads against the fanout limit of 8 (design review L4), as repair may
+not buffer a held net.
+
+Not run or not measured yet: the end of the ECO rounds and the clock trim,
+sign-off, and the own checks on the final database (distance, clock tree,
+scan shift, four-state simulation, views).
