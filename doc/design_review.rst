@@ -511,7 +511,7 @@ Review of the buffering by rectangle
 
 The read select lines' buffering by rectangle of commit fcabced, with the
 buffer move kept as a guard, was reviewed from the requirements and the
-changed specification in the same way. The reviewer ran two read-only
+changed specification in the same way. The review ran two read-only
 OpenROAD probes on placed databases and no flow or sign-off run.
 
 .. list-table::
@@ -588,7 +588,7 @@ OpenROAD probes on placed databases and no flow or sign-off run.
    * - L8
      - none
      - The read select path's depth at the slow corner is about 4.2 ns of
-       the 8.33 ns period by the reviewer's estimate, with about one buffer
+       the 8.33 ns period by the review's estimate, with about one buffer
        stage added.
      - None needed.
      - Sign-off's setup check on run rel15-10.

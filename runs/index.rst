@@ -771,7 +771,7 @@ says otherwise. A record of each run is in the file named in the last column.
      - regfile_floorplan.rst
    * - rel15-10
      - cd08bfc
-     - detailed route, 0 violations; ECO round running
+     - ECO round's detailed route, stopped
      - -0.79 (extracted, before the ECO)
      - -10.47
      - +0.02

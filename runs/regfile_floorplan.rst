@@ -222,11 +222,13 @@ documents and the unit bench changed after cd08bfc, but no flow input.
        the twentieth pass, all Metal2 shorts and spacing at the pins of the
        east select box, then 0; two antenna rounds (15 and 1 diodes)
    * - ECO round
-     - not ended when this was written
+     - stopped at 18:06
      - before the round, on the routed database's extraction: setup
        -0.79 ns, TNS -10.47 ns, hold +0.02 ns; 500 hold endpoints, 510
        setup path pins, 20 slow drivers and 9 unbuffered ports read, 566
-       cells changed
+       cells changed and 600 wires removed; its detailed route had 7,032
+       violations after the first pass and 1,947 after the sixth, about
+       10 minutes a pass, when the run was stopped
 
 Detailed routing took 2 h 10 min, against 42 min in run release-1.4.
 
@@ -252,6 +254,19 @@ same database two of the 240 held side nets carry five antenna diodes each,
 ten loads against the fanout limit of 8 (design review L4), as repair may
 not buffer a held net.
 
-Not run or not measured yet: the end of the ECO rounds and the clock trim,
-sign-off, and the own checks on the final database (distance, clock tree,
-scan shift, four-state simulation, views).
+The run was stopped in the first ECO round's detailed route, which would
+not have ended, with the clock trim and the second round, in time for
+sign-off within the time the run had. Not run: the rest of the ECO rounds, the
+clock trim, the views, sign-off, and the own checks on a final database
+(distance, clock tree, scan shift, four-state simulation, views check).
+A scratch ``repair_timing`` on the routed database's extraction, without
+incremental global route, crashed in its first move (signal 11 in
+``GlobalRouter::addDirtyNet``), so what sizing alone gains on the write
+select paths is not known.
+
+Both the slow routing and the setup miss sit at the centre. Release 1.4's
+routing took 42 minutes and its ECO round 28, and its extraction read
+-0.02 ns before the round. The next attempt should look at the Metal2 pin
+access in the east select box, where the last violations of every pass
+stood, and at the sequencer's write address logic, whose cells stand free
+and whose wires the fitted estimate read 0.66 ns short.
