@@ -336,13 +336,15 @@ puts "register file: $placed flops and $gates clock gate cells in the fence"
 
 # READ SELECT FANOUT BY SIDE AND BOX
 # A read select line reaches the 16:1 selects of its class's bits in both quadrants of its half, spread over each
-# quadrant's rectangles. Each such net gets one buffer for each side in the select register box, and that buffer
-# drives one buffer in each rectangle of the side that holds loads, which drives the loads there. The net between
-# them is held from repair, so no cell stands on it outside the select register box and the rectangles, and every
-# tree that repair builds later serves the loads of one rectangle and stays inside it. A read path then keeps within
-# the bound that sized its rectangle. Left to repair, a tree over a quadrant's rectangles put buffers beside loads of
-# another rectangle, paths through them spanned up to 872 um, and moving them inward crowded the centre until global
-# route did not converge.
+# quadrant's rectangles. Each such net gets a buffer in the select register box for each side and each group of up
+# to side_rectangles of that side's rectangles with loads, and that buffer drives one buffer in each rectangle of its
+# group, which drives the loads there. The net between them is held from repair, so no cell stands on it outside the
+# select register box and the rectangles, and every tree that repair builds later serves the loads of one rectangle
+# and stays inside it. A read path then keeps within the bound that sized its rectangle. Left to repair, a tree over
+# a quadrant's rectangles put buffers beside loads of another rectangle, paths through them spanned up to 872 um,
+# and moving them inward crowded the centre until global route did not converge. As repair cannot buffer a held net,
+# its loads are bounded here: antenna repair may add a diode at each rectangle buffer, and a held net of five
+# rectangle buffers ended with ten loads against the Liberty fanout limit of 8 (run rel15-10).
 set side_master [[ord::get_db] findMaster sg13g2_buf_4]
 set box_master [[ord::get_db] findMaster sg13g2_buf_2]
 set side_buffers 0
@@ -376,32 +378,40 @@ foreach entry $fanout_nets {
   set net_name [string map {/ _} [$net getName]]
   foreach side {west east} {
     if {![llength [dict get $loads $side]]} continue
-    set name u_regfile/fanout_${net_name}_$side
-    set buffer [odb::dbInst_create $block $side_master $name]
-    set side_net [odb::dbNet_create $block $name]
-    [$buffer findITerm A] connect $net
-    [$buffer findITerm X] connect $side_net
-    lappend side_nets $side_net
-    $group addInst $buffer
-    incr side_buffers
     set by_box [dict create]
     foreach pair [dict get $loads $side] {
       lassign $pair load_group term
       dict lappend by_box [$load_group getName] $term
     }
-    foreach box_name [lsort [dict keys $by_box]] {
-      set box_group [$block findGroup $box_name]
-      regexp {_(b\d+)_group$} $box_name -> box
-      set box_buffer [odb::dbInst_create $block $box_master ${name}_$box]
-      set box_net [odb::dbNet_create $block ${name}_$box]
-      [$box_buffer findITerm A] connect $side_net
-      [$box_buffer findITerm X] connect $box_net
-      foreach term [dict get $by_box $box_name] {
-        $term disconnect
-        $term connect $box_net
+    set box_names [lsort -dictionary [dict keys $by_box]]
+    set chunks [expr {([llength $box_names] + $side_rectangles - 1) / $side_rectangles}]
+    set first 0
+    for {set chunk 0} {$chunk < $chunks} {incr chunk} {
+      set last [expr {round(double([llength $box_names]) * ($chunk + 1) / $chunks) - 1}]
+      set chunk_boxes [lrange $box_names $first $last]
+      set first [expr {$last + 1}]
+      set boxes [lmap box_name $chunk_boxes {regexp {_(b\d+)_group$} $box_name -> box; set box}]
+      set name u_regfile/fanout_${net_name}_${side}_[join $boxes {}]
+      set buffer [odb::dbInst_create $block $side_master $name]
+      set side_net [odb::dbNet_create $block $name]
+      [$buffer findITerm A] connect $net
+      [$buffer findITerm X] connect $side_net
+      lappend side_nets $side_net
+      $group addInst $buffer
+      incr side_buffers
+      foreach box_name $chunk_boxes box $boxes {
+        set box_group [$block findGroup $box_name]
+        set box_buffer [odb::dbInst_create $block $box_master ${name}_$box]
+        set box_net [odb::dbNet_create $block ${name}_$box]
+        [$box_buffer findITerm A] connect $side_net
+        [$box_buffer findITerm X] connect $box_net
+        foreach term [dict get $by_box $box_name] {
+          $term disconnect
+          $term connect $box_net
+        }
+        $box_group addInst $box_buffer
+        incr box_buffers
       }
-      $box_group addInst $box_buffer
-      incr box_buffers
     }
   }
 }

@@ -28,10 +28,16 @@ report_worst_slack -min
 # Incremental global route runs its overflow rounds again after every repair move while overflow remains, and
 # repair then made no progress in 20 minutes. With overflow left, repair waits for the ECO round on extracted
 # parasitics.
+# Setup repair here aims past the sign-off target. In run rel15-10 the extraction of the routed database read the
+# write select paths 0.66 ns slower than this estimate (-0.79 ns against -0.13 ns), where the routed wires detour in
+# the crowded centre, and the ECO round, which only resizes buffers for setup, could not recover that. With a
+# margin of 0.5 ns the repair of trial t3 raised 708 endpoints from -0.48 ns to +0.21 ns on the estimate, with 273
+# cells sized up and 43 buffers (+0.1% area).
+set route_setup_margin 0.5
 if {$overflow == 0} {
   global_route -start_incremental
   repair_design
-  repair_timing -setup -skip_last_gasp -max_passes 10 -sequence sizeup,swap,buffer
+  repair_timing -setup -skip_last_gasp -max_passes 10 -sequence sizeup,swap,buffer -setup_margin $route_setup_margin
   repair_timing -hold -hold_margin $hold_margin
   pull_select_buffers [ord::get_db_block]
   detailed_placement

@@ -31,6 +31,7 @@ set select_half_height 64.26            ;# seventeen rows
 set regfile_fence_radius 474.06         ;# regfile_distance less operand_half_width and select_half_height
 set regfile_distance 594.0              ;# read path pin extent, 6 um inside the limit for cells the flow adds
 set pull_limit $regfile_distance          ;# read path reach beyond which a buffer behind a read select register moves
+set side_rectangles 3                   ;# rectangles a held read select side net drives, diodes counted within fanout 8
 set regfile_control_area 3000.0         ;# a class's write selects and decode, and its gates, about 2,500 um2 after scan
 set lane_width 307.2
 set lane_half_height 345.24             ;# 91 rows each side
