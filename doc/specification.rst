@@ -594,10 +594,13 @@ The trial placement runs before the freeze used a core of 2,189.76 x
 * Each net that carries a read select line to its 16:1 selects, from the
   register or from an inverter beside it, is buffered once for each
   rectangle that it reaches (122 nets, so a line with an inverted copy has
-  two). In the select register box the net gets one buffer for each side
-  that holds its loads, and that buffer drives one buffer in each of the
-  side's rectangles that holds loads, which drives the loads there. The net
-  between the two is held from repair, so a read select path has no cell
+  two). In the select register box the net gets a buffer for each side
+  that holds its loads and each group of up to three of that side's
+  rectangles with loads (389 buffers), and that buffer drives one buffer in
+  each rectangle of its group, which drives the loads there. The net
+  between the two is held from repair, which cannot buffer it, so its
+  fanout of at most three rectangle buffers and a diode at each stays
+  within the Liberty limit of 8. A read select path has no cell
   outside the select register box and the load's rectangle until its class
   word, and each tree that repair builds later serves one rectangle. Left to
   repair, a tree over several rectangles put buffers beside another

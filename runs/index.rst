@@ -779,3 +779,23 @@ says otherwise. A record of each run is in the file named in the last column.
      - 0
      - 54.3% placed, distance 569.2 um routed
      - regfile_floorplan.rst
+   * - base-23
+     - 1067e06
+     - global route, 8 threads
+     - -0.04 (global route)
+     - -0.04
+     - +0.08
+     - 0
+     - \-
+     - 333 endpoints below +0.3 ns
+     - regfile_floorplan.rst
+   * - t3
+     - 1067e06, setup margin 0.5 ns at global route
+     - global route, 8 threads
+     - -0.03 (global route)
+     - -0.03
+     - +0.09
+     - 0
+     - \-
+     - about 10 endpoints below +0.3 ns
+     - regfile_floorplan.rst

@@ -270,3 +270,41 @@ routing took 42 minutes and its ECO round 28, and its extraction read
 access in the east select box, where the last violations of every pass
 stood, and at the sequencer's write address logic, whose cells stand free
 and whose wires the fitted estimate read 0.66 ns short.
+
+Repair margin at global route and bounded side nets
+----------------------------------------------------
+
+Run base-23 rebuilt commit 1067e06 from synthesis to global route in an
+empty build folder on 8 threads, to have a database to read. After its
+repair at global route the fitted estimate read -0.04 ns (``txp_ready``),
+with 333 endpoints below +0.3 ns. It reached no detailed route.
+
+Trial t3 ran the global route stage again on base-23's tree database with
+setup repair aimed 0.5 ns past the target and hold repair aimed at 0.16 ns
+in place of 0.08 ns. Setup repair found 708 endpoints below the margin at
+-0.48 ns worst and ended at +0.21 ns worst with 17 endpoints still below
+the margin, after 273 cells sized up, 43 buffers and 28 pin swaps (+0.1%
+area). Legalisation and the incremental route after the repairs left
+-0.03 ns (``u_input_fifo/rd_data[54]``) on the estimate, but only about ten
+endpoints below +0.3 ns, none of them on the write selects. Hold repair
+found 3,826 endpoints below 0.16 ns, inserted 37 buffers and stopped at
++0.092 ns (RSZ-0064, unable to repair within the margin), no better than
+the 0.08 ns target does, so that change was not kept.
+
+Commit 75cfaa0 keeps the setup margin and bounds each held side net: a
+side buffer drives at most three rectangle buffers, so that with an antenna
+diode at each its fanout stays within the Liberty limit of 8. The
+floorplan log of that commit reads ``122 read select nets split by 389
+side buffers and 930 rectangle buffers``; its placement on the same
+synthesis read -0.238 ns (``u_sequencer/phase[0]`` to
+``u_txp_buffer/in_use``), a path that the repair at global route takes up.
+
+Local utilization of base-23's placement by region, cells inside each box
+over its area: operand registers 94%, select boxes 71% (west) and 78%
+(east), rectangle 0 of the quadrants 75% to 91%, select register boxes 58%
+to 59%. In t3's global route database a window of 50 x 50 um at x = 1,450
+to 1,500 um, y = 690 to 740 um, in the east select box beside the operand
+registers, where rel15-10's last routing violations stood, holds 87% (the
+mirrored window in the west box 83%), and the operand register box 97%,
+with 128 registers, 157 repair buffers and 13 clock buffers. These figures
+were read and no change was made for them.
