@@ -25,25 +25,28 @@ if {[file exists $congestion] && [file size $congestion] > 0} {
 estimate_parasitics -global_routing
 report_worst_slack -max
 report_worst_slack -min
-# Incremental global route runs its overflow rounds again after every repair move while overflow remains, and
-# repair then made no progress in 20 minutes. With overflow left, repair waits for the ECO round on extracted
-# parasitics.
+# Repair runs on the global route whether or not overflow is left. Skipping it with overflow left, as the flow
+# once did because repair over tens of congested edges made no progress in 20 minutes, left run rel15-11 at
+# -0.46 ns over one congested edge; trial t4 repaired over that one edge in about five minutes. The incremental
+# route after the repair may leave congestion too, which detailed routing takes up.
 # Setup repair here aims past the sign-off target. In run rel15-10 the extraction of the routed database read the
 # write select paths 0.66 ns slower than this estimate (-0.79 ns against -0.13 ns), where the routed wires detour in
 # the crowded centre, and the ECO round, which only resizes buffers for setup, could not recover that. With a
 # margin of 0.5 ns the repair of trial t3 raised 708 endpoints from -0.48 ns to +0.21 ns on the estimate, with 273
 # cells sized up and 43 buffers (+0.1% area).
 set route_setup_margin 0.5
-if {$overflow == 0} {
-  global_route -start_incremental
-  repair_design
-  repair_timing -setup -skip_last_gasp -max_passes 10 -sequence sizeup,swap,buffer -setup_margin $route_setup_margin
-  repair_timing -hold -hold_margin $hold_margin
-  pull_select_buffers [ord::get_db_block]
-  detailed_placement
-  global_route -end_incremental -congestion_report_file $congestion
-} else {
-  puts "global route repair skipped: $overflow congested edges"
+global_route -start_incremental
+repair_design
+repair_timing -setup -skip_last_gasp -max_passes 10 -sequence sizeup,swap,buffer -setup_margin $route_setup_margin
+repair_timing -hold -hold_margin $hold_margin
+pull_select_buffers [ord::get_db_block]
+detailed_placement
+file delete $congestion
+global_route -end_incremental -allow_congestion -congestion_report_file $congestion
+if {[file exists $congestion] && [file size $congestion] > 0} {
+  set file [open $congestion]
+  puts "GLOBAL ROUTE OVERFLOW AFTER REPAIR: [regexp -all {violation type} [read $file]] congested edges remain"
+  close $file
 }
 estimate_parasitics -global_routing
 report_worst_slack -max
