@@ -799,3 +799,23 @@ says otherwise. A record of each run is in the file named in the last column.
      - \-
      - about 10 endpoints below +0.3 ns
      - regfile_floorplan.rst
+   * - t4
+     - 75cfaa0, repair with one congested edge
+     - global route repair, 7 threads
+     - +0.011 (repair's estimate)
+     - \-
+     - +0.079
+     - 1
+     - \-
+     - stopped by GRT-0116 in the incremental route
+     - regfile_floorplan.rst
+   * - t5
+     - 75cfaa0, repair on placement parasitics
+     - second global route, 7 threads
+     - -0.88 (global route)
+     - \-
+     - -0.11
+     - 1
+     - \-
+     - dropped
+     - regfile_floorplan.rst

@@ -308,3 +308,35 @@ registers, where rel15-10's last routing violations stood, holds 87% (the
 mirrored window in the west box 83%), and the operand register box 97%,
 with 128 registers, 157 repair buffers and 13 clock buffers. These figures
 were read and no change was made for them.
+
+Run rel15-11
+------------
+
+Run rel15-11 ran ``make views`` on commit 75cfaa0 from a clean checkout
+with an empty build folder and an empty ``HOME``, on 8 threads. Its
+placement and tree matched the commit's trial figures above; global route
+then left one congested edge (capacity 22, usage 23, horizontal, at x =
+1,303 to 1,310 um, y = 713 to 720 um, beside the operand registers in the
+west select box, on lane operand and crossbar nets). The flow then skipped
+the repair at global route, as it did whenever overflow was left, and the
+estimate read -0.46 ns setup and -0.15 ns hold. The run was stopped in its
+detailed route.
+
+Two trials ran the global route stage again on rel15-11's tree database,
+7 threads each, and met the same congested edge:
+
+- Trial t4 repaired on the global route with the edge left. Setup repair
+  took 715 endpoints from -0.46 ns to +0.011 ns worst in about three
+  minutes (583 cells sized up, 129 buffers, +0.3% area) and hold repair
+  ended at +0.079 ns. The incremental route after the repair then stopped
+  the stage with GRT-0116 (congestion left), as it was not told to allow it.
+- Trial t5 repaired on placement parasitics and routed the whole design
+  again: the second global route left one congested edge too, and its
+  estimate read -0.88 ns. That way was dropped.
+
+Commit cd1c5e2 repairs on the global route whether or not overflow is
+left, and lets the incremental route after the repair end with congestion
+for detailed routing to take up. Run rel15-11 went on from its tree
+database at that commit (``git pull`` in the same checkout; the stamps
+rebuilt the global route stage and what follows it, and no earlier stage's
+inputs changed).
