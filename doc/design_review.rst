@@ -558,10 +558,11 @@ OpenROAD probes on placed databases and no flow or sign-off run.
      - A side net has up to five rectangle buffers, and each antenna diode
        counts as one more load, so four diodes on one net would break the
        fanout limit of 8.
-     - Open. On run rel15-10's routed database two of the 240 side nets
-       carry five diodes each, ten loads with the five rectangle buffers.
-     - Sign-off's fanout check, and a count of the loads on the 240 side
-       nets of the final database.
+     - A side net drives at most three rectangle buffers, so with a diode
+       at each it has six loads (389 side buffers in place of 240). On run
+       rel15-10's routed database two of the 240 side nets of five
+       rectangle buffers had carried five diodes each, ten loads.
+     - Sign-off's fanout check on run rel15-11.
    * - L5
      - minor
      - The specification said that a read select path has no cell outside
