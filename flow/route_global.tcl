@@ -43,11 +43,21 @@ pull_select_buffers [ord::get_db_block]
 detailed_placement
 file delete $congestion
 global_route -end_incremental -allow_congestion -congestion_report_file $congestion
+# An incremental route that ends with congestion keeps no guides for detailed routing (run rel15-11: the database
+# held no global route), so the design is then routed once more in full, as at the start of the stage.
 if {[file exists $congestion] && [file size $congestion] > 0} {
   set file [open $congestion]
   puts "GLOBAL ROUTE OVERFLOW AFTER REPAIR: [regexp -all {violation type} [read $file]] congested edges remain"
   close $file
+  file delete $congestion
+  global_route -congestion_iterations 30 -allow_congestion -congestion_report_file $congestion -verbose
+  if {[file exists $congestion] && [file size $congestion] > 0} {
+    set file [open $congestion]
+    puts "GLOBAL ROUTE OVERFLOW AFTER RE-ROUTE: [regexp -all {violation type} [read $file]] congested edges remain"
+    close $file
+  }
 }
+if {![grt::have_routes]} { error "global route left no routes" }
 estimate_parasitics -global_routing
 report_worst_slack -max
 report_worst_slack -min
