@@ -3,7 +3,11 @@ open_stage $flow_build/route_global.odb
 set ::clock_tree_built 1
 read_sdc $func_sdc
 file mkdir $flow_build/reports
-if {![grt::have_routes]} { error "route_global.odb holds no global route" }
+if {![grt::have_routes]} {
+  if {![file exists $flow_build/route_global.guide]} { error "route_global.odb holds no global route and no guide file exists" }
+  puts "route_global.odb holds no guides: reading $flow_build/route_global.guide"
+  read_guides $flow_build/route_global.guide
+}
 
 # FILL
 # Fill goes in ahead of detailed routing, so the router sees every cell. Decap cells break M1.b on IHP.

@@ -9,9 +9,10 @@ file mkdir $flow_build/reports
 # GLOBAL ROUTE
 set congestion $flow_build/reports/congestion.rpt
 file delete $congestion
-# Overflow left after 30 rounds is reported and passed to detailed routing, whose own repair can remove a little of
-# it. The routing and DRC checks of sign-off judge the result.
-global_route -congestion_iterations 30 -allow_congestion -congestion_report_file $congestion -verbose
+# Overflow left after 60 rounds is reported and passed to detailed routing, whose own repair can remove a little of
+# it. The routing and DRC checks of sign-off judge the result. After 30 rounds run rel15-11 kept one edge over by
+# one track.
+global_route -congestion_iterations 60 -allow_congestion -congestion_report_file $congestion -verbose
 set overflow 0
 if {[file exists $congestion] && [file size $congestion] > 0} {
   set file [open $congestion]
@@ -43,21 +44,11 @@ pull_select_buffers [ord::get_db_block]
 detailed_placement
 file delete $congestion
 global_route -end_incremental -allow_congestion -congestion_report_file $congestion
-# An incremental route that ends with congestion keeps no guides for detailed routing (run rel15-11: the database
-# held no global route), so the design is then routed once more in full, as at the start of the stage.
 if {[file exists $congestion] && [file size $congestion] > 0} {
   set file [open $congestion]
   puts "GLOBAL ROUTE OVERFLOW AFTER REPAIR: [regexp -all {violation type} [read $file]] congested edges remain"
   close $file
-  file delete $congestion
-  global_route -congestion_iterations 30 -allow_congestion -congestion_report_file $congestion -verbose
-  if {[file exists $congestion] && [file size $congestion] > 0} {
-    set file [open $congestion]
-    puts "GLOBAL ROUTE OVERFLOW AFTER RE-ROUTE: [regexp -all {violation type} [read $file]] congested edges remain"
-    close $file
-  }
 }
-if {![grt::have_routes]} { error "global route left no routes" }
 estimate_parasitics -global_routing
 report_worst_slack -max
 report_worst_slack -min
@@ -67,4 +58,9 @@ report_checks -path_delay max -format full_clock_expanded -fields {fanout cap sl
 # ANTENNAS
 repair_antennas_released sg13g2_antennanp -iterations 5 -ratio_margin 30
 check_antennas
+# An incremental route that ends with congestion leaves no guides in the database (run rel15-11: detailed routing
+# found none, and routing the whole design again after the repair left 13 congested edges and -0.72 ns), so the
+# guides are also written to a file, which detailed routing reads when the database holds none.
+if {![grt::have_routes]} { error "global route left no routes" }
+write_guides $flow_build/route_global.guide
 write_db $flow_build/route_global.odb
