@@ -44,11 +44,14 @@ pull_select_buffers [ord::get_db_block]
 detailed_placement
 file delete $congestion
 global_route -end_incremental -allow_congestion -congestion_report_file $congestion
+set overflow_after 0
 if {[file exists $congestion] && [file size $congestion] > 0} {
   set file [open $congestion]
-  puts "GLOBAL ROUTE OVERFLOW AFTER REPAIR: [regexp -all {violation type} [read $file]] congested edges remain"
+  set overflow_after [regexp -all {violation type} [read $file]]
   close $file
+  puts "GLOBAL ROUTE OVERFLOW AFTER REPAIR: $overflow_after congested edges remain"
 }
+if {![grt::have_routes]} { error "global route left no routes after the repair" }
 estimate_parasitics -global_routing
 report_worst_slack -max
 report_worst_slack -min
@@ -56,11 +59,17 @@ report_tns
 report_checks -path_delay max -format full_clock_expanded -fields {fanout cap slew}
 
 # ANTENNAS
-repair_antennas_released sg13g2_antennanp -iterations 5 -ratio_margin 30
-check_antennas
-# An incremental route that ends with congestion leaves no guides in the database (run rel15-11: detailed routing
+# Antenna repair reroutes the nets that it gives diodes. Over congestion left after the repair it left no routes at
+# all (run rel15-11), so it then waits for the detailed route stage, whose antenna rounds follow the routing.
+# An incremental route that ends with congestion also leaves no guides in the database (rel15-11: detailed routing
 # found none, and routing the whole design again after the repair left 13 congested edges and -0.72 ns), so the
-# guides are also written to a file, which detailed routing reads when the database holds none.
+# guides are written to a file as well, which detailed routing reads when the database holds none.
+if {$overflow_after == 0} {
+  repair_antennas_released sg13g2_antennanp -iterations 5 -ratio_margin 30
+  check_antennas
+} else {
+  puts "antenna repair left to detailed routing: $overflow_after congested edges"
+}
 if {![grt::have_routes]} { error "global route left no routes" }
 write_guides $flow_build/route_global.guide
 write_db $flow_build/route_global.odb
