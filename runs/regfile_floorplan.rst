@@ -337,6 +337,32 @@ Two trials ran the global route stage again on rel15-11's tree database,
 Commit cd1c5e2 repairs on the global route whether or not overflow is
 left, and lets the incremental route after the repair end with congestion
 for detailed routing to take up. Run rel15-11 went on from its tree
-database at that commit (``git pull`` in the same checkout; the stamps
-rebuilt the global route stage and what follows it, and no earlier stage's
-inputs changed).
+database in the same checkout (``git pull``; the content stamps rebuilt the
+global route stage and what follows it, and no earlier stage's inputs
+changed), four times:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 40 46
+
+   * - commit
+     - global route stage
+     - outcome
+   * - cd1c5e2
+     - one edge after 30 rounds; repair to +0.011 ns on its estimate; the
+       incremental route after it ended with one edge; -0.29 ns, TNS
+       -0.58 ns, hold +0.08 ns
+     - detailed routing found no guides in the database and stopped
+   * - 795014c
+     - as above, then the whole design routed again: 13 edges, -0.72 ns,
+       TNS -28.66 ns
+     - detailed routing again found no guides
+   * - 1133a64
+     - 60 rounds: no overflow; repair to +0.013 ns (627 cells sized up,
+       128 buffers), hold repair 527 buffers; incremental route ended with
+       two edges; antenna repair then left no routes
+     - the stage stopped on its own check
+   * - e45c3b3
+     - as above, -0.30 ns, TNS -1.09 ns, hold +0.08 ns on the estimate, two
+       congested edges; antenna repair left to the detailed route stage
+     - detailed routing started at 21:36
