@@ -113,6 +113,21 @@ foreach inst [$block getInsts] {
     if {$worst > $eco_slew_target} { lappend slow_drivers [list [$inst getName] [$net getName] $worst] }
   }
 }
+# Gates of the smallest size on the failing setup paths whose output slew shows a long wire. In run rel15-11 the
+# worst path at global route had a nor2_1 taking 0.49 ns to drive 0.04 pF, and in rel15-10 the write select paths
+# had 0.6 to 0.8 ns stages behind nand3_1, nand2_1 and xor2_1, which resizing buffers alone could not recover.
+set eco_gate_slew 0.3
+set weak_gates {}
+foreach name [lsort -unique $setup_pins] {
+  set pin [get_pins -quiet $name]
+  if {$pin eq "" || [get_property $pin direction] ne "output"} continue
+  set inst [get_cells -of_objects $pin]
+  set master [get_property $inst ref_name]
+  if {![regexp {^(sg13g2_\w+)_1$} $master -> base] || [regexp {^sg13g2_(buf|dly|s?df|s?dl|s?lgcp|tie|antenna)} $master]} continue
+  if {[get_lib_cells -quiet */${base}_2] eq ""} continue
+  set slew [get_property $pin slew_max]
+  if {$slew > $eco_gate_slew} { lappend weak_gates [list [get_full_name $inst] $master ${base}_2 $slew] }
+}
 set hold_pins {}
 foreach name [lsort -unique $hold_ends] {
   set pin [get_pins -quiet $name]
@@ -139,6 +154,7 @@ foreach bterm [$block getBTerms] {
   if {!$buffered} { lappend unbuffered_ports [list [$bterm getName] [$net getName]] }
 }
 puts "eco: read [llength $hold_pins] hold endpoints, [llength [lsort -unique $setup_pins]] setup path pins,\
+  [llength $weak_gates] weak gates on them,\
   [llength $slow_drivers] slow drivers, [llength $unbuffered_ports] unbuffered ports"
 
 # Then change. Each slow driver gets a strong buffer at its output, which takes over the long wire.
@@ -161,6 +177,11 @@ foreach name [lsort -unique $setup_pins] {
     replace_cell $inst sg13g2_buf_4
     puts "eco: [get_full_name $inst] $master to sg13g2_buf_4"
   }
+}
+foreach item $weak_gates {
+  lassign $item inst_name master stronger slew
+  replace_cell [get_cells $inst_name] $stronger
+  puts "eco: $inst_name $master to $stronger (slew $slew ns)"
 }
 # A hold endpoint with room for it gets a delay cell in front of its pin.
 set count 0
