@@ -819,3 +819,13 @@ says otherwise. A record of each run is in the file named in the last column.
      - \-
      - dropped
      - regfile_floorplan.rst
+   * - rel15-11
+     - 75cfaa0, flow of e45c3b3 from global route, ECO of a5d52d0
+     - first ECO round's detailed route, not ended
+     - -0.283 (extracted, before the ECO)
+     - -0.52
+     - +0.03
+     - 2 edges after repair
+     - 0
+     - 54.3% placed; distance 640.1 um routed (fails)
+     - regfile_floorplan.rst

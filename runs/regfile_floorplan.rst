@@ -366,3 +366,73 @@ changed), four times:
      - as above, -0.30 ns, TNS -1.09 ns, hold +0.08 ns on the estimate, two
        congested edges; antenna repair left to the detailed route stage
      - detailed routing started at 21:36
+
+Detailed route and the first ECO round of run rel15-11 (flow of e45c3b3,
+with the ECO round of a5d52d0, pulled into the checkout during detailed
+routing):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 14 56
+
+   * - stage
+     - ended
+     - figures
+   * - detailed route
+     - 23:18
+     - 9,715 violations after the first pass, 721, 130, 29 after the next
+       three, 2 from about the 20th pass (a Metal2 short between a register
+       file net and ``delaynet_47_core_clk`` in the north decode box at
+       x = 1,428 um, y = 882 um), 0 after the 51st; 1 h 42 min with the
+       antenna rounds, against 2 h 10 min in rel15-10
+   * - extraction of ``route.odb``
+     - 23:20
+     - setup -0.283 ns on 3 endpoints, TNS -0.52 ns, hold +0.03 ns. The
+       write select paths that missed by 0.79 ns in rel15-10 no longer
+       appear below +0.14 ns. The three misses run from the port
+       ``txp_valid`` to ``u_txp_buffer/beat[*]`` through a chain of 16
+       ``sg13g2_buf_1`` that hold repair put there (the port's minimum
+       input delay is 0), and a ``nor2_1`` that drives 0.046 pF in
+       0.498 ns; hold slack at ``beat[1]`` is +0.98 ns at slow and
+       +0.36 ns at fast
+   * - first ECO round
+     - not ended
+     - read 500 hold endpoints, 55 setup path pins, 1 weak gate (that
+       ``nor2_1``, sized to ``nor2_2``), 31 slow drivers and 12 unbuffered
+       ports; 560 cells changed and 552 wires removed; its detailed route
+       read 6,738, 3,197, 2,921 and 1,514 violations after its first four
+       passes, about 6 minutes each
+
+On ``route.odb`` the 389 held side nets carry at most four loads (one
+diode among them), so design review L4's bound holds there; sign-off's
+fanout check has not run on this layout.
+
+The distance check on ``route.odb`` fails:
+
+.. code-block:: none
+
+   from entry_q      worst  583.7 um,     0 paths from    0 flops over 600 um
+   from read_route   worst  350.1 um,     0 paths from    0 flops over 600 um
+   from read_select  worst  640.1 um,     4 paths from    1 flops over 600 um
+   worst register file to operand extent: 640.1 um (limit 600 um), 25 s
+   DISTANCE FAIL 640.1 um over 600 um
+
+The worst path runs from ``read_select[0]`` through its side and rectangle
+buffers and the class's select in rectangle 3 to the class word
+``rf_class_data[26]``, whose driver (``u_regfile/_7042_``, a ``nand4_1``
+at x = 1,474 um, y = 945 um) drives one ``sg13g2_buf_8``,
+``wire30782``, at x = 1,696 um, y = 711 um, which drives the four lane
+selects of that bit at x = 1,465 to 1,471 um in the east select box. That
+buffer is the one that ``repair_design`` added at global route; the
+legaliser after the repair put it 225 um east of its driver and its loads,
+in the east quadrant's first rectangle, as no site near the select box was
+free. The floorplan check at placement had read 572.28 um. The guard moves
+only the buffers behind the read select and route registers, not those on
+a class word, so nothing brought it back.
+
+The run cannot reach sign-off in the time left to it, so it ends with the
+first ECO round unfinished. The next attempt has to keep a class word's
+buffers within the box of their driver and loads, or keep room for them
+near the select boxes, which stood at 87% (east) and 83% (west) beside the
+operand registers in trial t3, and then route, run both ECO rounds, sign
+off and run the own checks.
