@@ -599,3 +599,89 @@ OpenROAD probes on placed databases and no flow or sign-off run.
        distance script does not count them.
      - None needed.
      - None needed.
+
+
+Review of the bounded side nets, the held class words and the repair margin
+---------------------------------------------------------------------------
+
+Three flow changes were reviewed from the requirements and the changed
+specification: each held side net drives at most three rectangle buffers,
+the class words are held from the repairs of the tree stage and of global
+route, and setup repair at global route aims 0.5 ns past the target while
+the ECO round sizes up weak gates on failing setup paths. The review read
+the flow scripts and ran read-only OpenROAD queries on a placed database of
+the new grouping and on an older tree database, and no flow or sign-off
+run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 10 34 25 25
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - test or run
+   * - M1
+     - minor
+     - The class words' drivers are ``nand4_1`` (120) and ``nand3_1`` (8),
+       which have no larger size, so nothing on them can change while they
+       are held. The worst unheld class word slew read 1.19 ns on the tree
+       database, below the ECO round's 1.5 ns and the Liberty limit of
+       2.507 ns, and the read paths through them had +3.18 ns or more.
+     - The specification and the flow's comment say so.
+     - Sign-off's slew check on the next final database.
+   * - M2
+     - none
+     - Hold repair skips only a held net on a path and repairs elsewhere;
+       hold through the class words read +0.262 ns or more.
+     - None needed.
+     - Sign-off's hold check on the next final database.
+   * - M3
+     - minor
+     - The class word match failed only when it found no net, so a
+       renamed bit would go unheld without notice.
+     - The flow stops unless it finds exactly 128 class word nets.
+     - Trial t6's tree stage held 174 nets from 128 roots.
+   * - M4
+     - minor
+     - Antenna repair may put up to ten diodes on one gate, and five stages
+       call it, so a side net of three rectangle buffers could exceed
+       fanout 8 with two diodes at each. No stage counts this.
+     - Open.
+     - On run rel15-11's routed database the 389 side nets carry four
+       loads at most. Sign-off's fanout check on the next final database.
+   * - M5
+     - minor
+     - The ECO round's slow-driver buffering skips held cells but not held
+       nets, so a slow side net would go to ``insert_buffer``, whose
+       handling of a held net was not checked. Side net slew read about
+       0.17 ns.
+     - Open.
+     - The ECO round's list of slow drivers against the held nets.
+   * - M6
+     - minor
+     - The ECO round reads its hold endpoints before its edits, and a gate
+       sized from ``_1`` to ``_2`` is about 0.23 ns faster at slow, so an
+       endpoint behind it with 0.12 to 0.2 ns of hold slack could end below
+       the round's target.
+     - Open.
+     - Sign-off's hold check. In run rel15-11 the one sized gate fed
+       endpoints with +0.36 ns hold at fast.
+   * - M7
+     - minor
+     - The 0.5 ns margin cost +0.1% area in trial t3 and +0.3% in t4, on
+       paths other than the read paths.
+     - None needed.
+     - The utilization check on the next final database.
+   * - M8
+     - none
+     - The grouping makes no rectangle buffer without loads, splits five
+       rectangles three and two, and keeps every buffer in its box.
+     - None needed.
+     - The floorplan log's count (389 and 930).
+
+The review also noted that a cell that later repair adds between a lane
+select and an operand register is held by no guard either, in boxes that
+stood at 83% to 97%. The distance check on the global route database would
+show such a cell before detailed routing; the flow does not run it there.

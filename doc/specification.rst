@@ -621,6 +621,14 @@ The trial placement runs before the freeze used a core of 2,189.76 x
   the cells that the tree, hold repair and the ECO rounds add are held by no
   fence and the legaliser puts them at the nearest free site. The distance
   check on the routed database covers them.
+* The class words' nets, with any buffers that placement put on them, are
+  held from the repairs of the tree stage and of global route. Their
+  drivers (``nand4_1`` and ``nand3_1``) have no larger size in the library,
+  so the class words stay as placement left them. A buffer that repair added on a class word at
+  global route was legalised 225 um from its driver and loads, where no
+  site near the select box was free, and a read path through it spanned
+  640.1 um (run rel15-11, run records of the register file floorplan). The
+  ECO rounds find them released.
 * Each lane's datapath sits in a rectangle of 307.2 x 690.48 um beside the
   widest part of the fence, lane 0 to the west and lane 1 to the east.
 * The crossbar's choice of the bank that returns to the map stream sits in a

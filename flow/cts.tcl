@@ -483,6 +483,7 @@ read_sdc $func_sdc
 estimate_parasitics -placement
 
 # TIMING REPAIR
+hold_class_words [ord::get_db_block] 1
 repair_timing -setup -skip_last_gasp -max_passes 40 -sequence sizeup,swap,clone,split
 repair_timing -hold -hold_margin $hold_margin
 
@@ -545,6 +546,7 @@ if {[llength $delay_buffers] > $balance_buffers} {
   detailed_placement
 }
 
+hold_class_words [ord::get_db_block] 0
 check_placement
 estimate_parasitics -placement
 

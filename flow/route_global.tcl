@@ -36,12 +36,14 @@ report_worst_slack -min
 # margin of 0.5 ns the repair of trial t3 raised 708 endpoints from -0.48 ns to +0.21 ns on the estimate, with 273
 # cells sized up and 43 buffers (+0.1% area).
 set route_setup_margin 0.5
+hold_class_words $block 1
 global_route -start_incremental
 repair_design
 repair_timing -setup -skip_last_gasp -max_passes 10 -sequence sizeup,swap,buffer -setup_margin $route_setup_margin
 repair_timing -hold -hold_margin $hold_margin
 pull_select_buffers [ord::get_db_block]
 detailed_placement
+hold_class_words $block 0
 file delete $congestion
 global_route -end_incremental -allow_congestion -congestion_report_file $congestion
 set overflow_after 0

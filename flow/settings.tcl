@@ -243,6 +243,29 @@ proc repair_antennas_released {args} {
   foreach net $held { $net setDoNotTouch 1 }
 }
 
+# The class words' nets, from the register file's output through any buffers and inverters that placement put on
+# them, held from repair or released. After placement no region keeps a new cell near its net, and in run rel15-11
+# the one buffer that repair added at global route on a class word was legalised 225 um from its driver and its
+# loads, where a read path through it spanned 640.1 um. Their drivers (nand4_1 and nand3_1) have no larger size in
+# the library, so the class words stay as placement left them until the ECO round, which finds them released.
+proc hold_class_words {block hold} {
+  set nets [lmap net [$block getNets] {expr {[regexp {^rf_class_data\\?\[} [$net getName]] ? $net : [continue]}}]
+  if {[llength $nets] != 128} { error "expected 128 class word nets (rf_class_data), found [llength $nets]" }
+  set held 0
+  while {[llength $nets]} {
+    set net [lindex $nets end]
+    set nets [lrange $nets 0 end-1]
+    if {$net eq "NULL"} continue
+    $net setDoNotTouch $hold
+    incr held
+    foreach term [$net getITerms] {
+      if {![$term isInputSignal] || ![regexp {^sg13g2_(buf|inv)_} [[[$term getInst] getMaster] getName]]} continue
+      foreach output [[$term getInst] getITerms] { if {[$output isOutputSignal]} { lappend nets [$output getNet] } }
+    }
+  }
+  puts "register file: $held class word nets [expr {$hold ? {held from repair} : {released}}]"
+}
+
 # Extent of a read path through a buffer to an end load, in the load's quadrant, with the select box cell at its far
 # corner and the operand register at the far side.
 proc path_reach {load buffer root centre_x centre_y limits} {

@@ -829,3 +829,13 @@ says otherwise. A record of each run is in the file named in the last column.
      - 0
      - 54.3% placed; distance 640.1 um routed (fails)
      - regfile_floorplan.rst
+   * - t6
+     - class words held (this record's commit)
+     - global route, 7 threads
+     - -0.561 (global route)
+     - -8.60
+     - +0.08
+     - 1 edge after repair
+     - \-
+     - distance 539.7 um at global route
+     - regfile_floorplan.rst

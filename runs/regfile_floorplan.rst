@@ -436,3 +436,38 @@ buffers within the box of their driver and loads, or keep room for them
 near the select boxes, which stood at 87% (east) and 83% (west) beside the
 operand registers in trial t3, and then route, run both ECO rounds, sign
 off and run the own checks.
+
+Class words held from repair
+----------------------------
+
+The class words' nets (``rf_class_data``, 128 nets, and 46 more behind the
+buffers that placement put on them) are now held from the repairs of the
+tree stage and of global route, and released after them. Trial t6 ran the
+tree and global route stages of that flow on rel15-11's stitched database,
+7 threads. Its tree stage held and released 174 nets. Its global route
+left one congested edge after the repair, and its database passes the
+distance check:
+
+.. code-block:: none
+
+   from entry_q      worst  534.9 um,     0 paths from    0 flops over 600 um
+   from read_route   worst  350.1 um,     0 paths from    0 flops over 600 um
+   from read_select  worst  539.7 um,     0 paths from    0 flops over 600 um
+   worst register file to operand extent: 539.7 um (limit 600 um), 19 s
+   DISTANCE PASS
+
+Its estimate after the repair reads -0.561 ns (TNS -8.60 ns), on 47 paths
+from ``u_sequencer/phase`` to ``u_regfile/read_select[*]`` and, as in
+rel15-11, on three from ``txp_valid`` to ``u_txp_buffer/beat[*]``
+(-0.298 ns). In rel15-11 the read select paths stood at +0.14 ns on the
+routed extraction. Why they miss in t6 was not found: the path was not
+read, and a hold on the class words does not lie on these paths, which end
+at the read select registers ahead of the class words. The trial went no
+further than global route.
+
+A ``make distance`` with ``DISTANCE_ODB`` in t6's folder rebuilt that
+folder's stages from the floorplan on with the checkout's older scripts
+before it was stopped, as the target's prerequisite is the database's own
+flow rule. The global route database measured above was written before
+that and was not touched; the check was then run by calling OpenROAD on
+the script directly.
