@@ -830,7 +830,7 @@ says otherwise. A record of each run is in the file named in the last column.
      - 54.3% placed; distance 640.1 um routed (fails)
      - regfile_floorplan.rst
    * - t6
-     - class words held (this record's commit)
+     - f6e2a94
      - global route, 7 threads
      - -0.561 (global route)
      - -8.60
