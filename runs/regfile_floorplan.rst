@@ -460,10 +460,15 @@ Its estimate after the repair reads -0.561 ns (TNS -8.60 ns), on 47 paths
 from ``u_sequencer/phase`` to ``u_regfile/read_select[*]`` and, as in
 rel15-11, on three from ``txp_valid`` to ``u_txp_buffer/beat[*]``
 (-0.298 ns). In rel15-11 the read select paths stood at +0.14 ns on the
-routed extraction. Why they miss in t6 was not found: the path was not
-read, and a hold on the class words does not lie on these paths, which end
-at the read select registers ahead of the class words. The trial went no
-further than global route.
+routed extraction. The worst of them, to ``read_select[14]``, runs from
+the sequencer through the north decode box, where three ``sg13g2_buf_1``
+fanout buffers behind an ``xnor2_1`` (``u_regfile/fanout21952``, ``21951``
+and ``21949``, from placement) take 1.18, 0.69 and 0.48 ns. None of their
+cells or nets is held, and the repair at global route, which ended with
+setup violations left after its ten passes, did not size them up. Why it
+left them was not found. The class words lie behind the read select
+registers, not on these paths. The trial went no further than global
+route.
 
 A ``make distance`` with ``DISTANCE_ODB`` in t6's folder rebuilt that
 folder's stages from the floorplan on with the checkout's older scripts
