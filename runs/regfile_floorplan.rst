@@ -465,10 +465,19 @@ the sequencer through the north decode box, where three ``sg13g2_buf_1``
 fanout buffers behind an ``xnor2_1`` (``u_regfile/fanout21952``, ``21951``
 and ``21949``, from placement) take 1.18, 0.69 and 0.48 ns. None of their
 cells or nets is held, and the repair at global route, which ended with
-setup violations left after its ten passes, did not size them up. Why it
-left them was not found. The class words lie behind the read select
-registers, not on these paths. The trial went no further than global
-route.
+setup violations left after its ten passes, did not size them up. The
+class words lie behind the read select registers, not on these paths.
+
+The repair's own figures in t6 equal those of rel15-11's last global route
+(627 cells sized up, 128 buffers, +0.013 ns at its end, 527 hold buffers),
+and ``repair_design`` added no buffer on a class word where rel15-11's
+added ``wire30782``. So the loss from +0.013 ns to -0.561 ns (rel15-11:
+-0.30 ns) arises after the repair, in the legalisation of the hold buffers
+and the incremental route, which the repair does not see. t6 ran on 7
+threads and rel15-11 on 8, so their routes are not the same and the two
+figures are not a comparison of the hold on the class words. A setup
+repair after the incremental route, on its own parasitics, has not been
+tried. The trial went no further than global route.
 
 A ``make distance`` with ``DISTANCE_ODB`` in t6's folder rebuilt that
 folder's stages from the floorplan on with the checkout's older scripts
