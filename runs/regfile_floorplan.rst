@@ -479,9 +479,9 @@ figures are not a comparison of the hold on the class words. A setup
 repair after the incremental route, on its own parasitics, has not been
 tried. The trial went no further than global route.
 
-A ``make distance`` with ``DISTANCE_ODB`` in t6's folder rebuilt that
-folder's stages from the floorplan on with the checkout's older scripts
-before it was stopped, as the target's prerequisite is the database's own
-flow rule. The global route database measured above was written before
-that and was not touched; the check was then run by calling OpenROAD on
-the script directly.
+The trial's script left ``FLOW_BUILD`` set to t6's folder in the
+environment of its ``make distance``, so make took that folder for the
+flow's own and rebuilt its stages from the floorplan on with an older
+checkout's scripts before it was stopped. The global route database
+measured above was written before that and was not touched; the check was
+then run by calling OpenROAD on the script directly.
