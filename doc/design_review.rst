@@ -647,8 +647,8 @@ run.
      - minor
      - Antenna repair may put up to ten diodes on one gate, and five stages
        call it, so a side net of three rectangle buffers could exceed
-       fanout 8 with two diodes at each. No stage counts this.
-     - Open.
+       fanout 8 with two diodes at each. No stage counted this.
+     - Each antenna repair now reports a held net with more than 8 loads.
      - On run rel15-11's routed database the 389 side nets carry four
        loads at most. Sign-off's fanout check on the next final database.
    * - M5
@@ -657,7 +657,7 @@ run.
        nets, so a slow side net would go to ``insert_buffer``, whose
        handling of a held net was not checked. Side net slew read about
        0.17 ns.
-     - Open.
+     - The round reports a slow held net and leaves it.
      - The ECO round's list of slow drivers against the held nets.
    * - M6
      - minor
@@ -665,7 +665,8 @@ run.
        sized from ``_1`` to ``_2`` is about 0.23 ns faster at slow, so an
        endpoint behind it with 0.12 to 0.2 ns of hold slack could end below
        the round's target.
-     - Open.
+     - A gate with less than 0.27 ns of hold slack at its output keeps its
+       size.
      - Sign-off's hold check. In run rel15-11 the one sized gate fed
        endpoints with +0.36 ns hold at fast.
    * - M7

@@ -110,7 +110,12 @@ foreach inst [$block getInsts] {
       set slew [get_property [get_pins [$load getName]] slew_max]
       if {$slew > $worst} { set worst $slew }
     }
-    if {$worst > $eco_slew_target} { lappend slow_drivers [list [$inst getName] [$net getName] $worst] }
+    if {$worst <= $eco_slew_target} continue
+    if {[$net isDoNotTouch]} {
+      puts "eco: [$net getName] is held, so its slew of $worst ns stays"
+      continue
+    }
+    lappend slow_drivers [list [$inst getName] [$net getName] $worst]
   }
 }
 # Gates of the smallest size on the failing setup paths whose output slew shows a long wire. In run rel15-11 the
@@ -126,7 +131,13 @@ foreach name [lsort -unique $setup_pins] {
   if {![regexp {^(sg13g2_\w+)_1$} $master -> base] || [regexp {^sg13g2_(buf|dly|s?df|s?dl|s?lgcp|tie|antenna)} $master]} continue
   if {[get_lib_cells -quiet */${base}_2] eq ""} continue
   set slew [get_property $pin slew_max]
-  if {$slew > $eco_gate_slew} { lappend weak_gates [list [get_full_name $inst] $master ${base}_2 $slew] }
+  if {$slew <= $eco_gate_slew} continue
+  # A stronger gate is about 0.23 ns faster at slow, and the round judges no edit for hold.
+  if {[get_property $pin slack_min] < $eco_hold_target + 0.15} {
+    puts "eco: $name keeps its size, hold slack [get_property $pin slack_min] ns"
+    continue
+  }
+  lappend weak_gates [list [get_full_name $inst] $master ${base}_2 $slew]
 }
 set hold_pins {}
 foreach name [lsort -unique $hold_ends] {

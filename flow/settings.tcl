@@ -241,6 +241,12 @@ proc repair_antennas_released {args} {
   foreach net $held { $net setDoNotTouch 0 }
   repair_antennas {*}$args
   foreach net $held { $net setDoNotTouch 1 }
+
+  # Repair cannot buffer a held net, so its diodes must leave it within the fanout limit.
+  foreach net $held {
+    set loads [llength [lmap term [$net getITerms] {expr {[$term isInputSignal] ? $term : [continue]}}]]
+    if {$loads > 8} { puts "WARNING: held net [$net getName] has $loads loads after antenna repair, over the fanout limit of 8" }
+  }
 }
 
 # The class words' nets, from the register file's output through any buffers and inverters that placement put on
