@@ -54,6 +54,26 @@ if {[file exists $congestion] && [file size $congestion] > 0} {
   puts "GLOBAL ROUTE OVERFLOW AFTER REPAIR: $overflow_after congested edges remain"
 }
 if {![grt::have_routes]} { error "global route left no routes after the repair" }
+
+# SECOND SETUP REPAIR
+# The legalisation of the hold buffers and the incremental route undo part of the first repair: in trial t6 the
+# repair ended at +0.013 ns and the route after it read -0.561 ns on the read select paths. Sizing alone on the new
+# route's parasitics brought trial t7 to +0.02 ns.
+estimate_parasitics -global_routing
+report_worst_slack -max
+global_route -start_incremental
+repair_timing -setup -skip_last_gasp -max_passes 10 -sequence sizeup,swap -setup_margin 0.2
+detailed_placement
+file delete $congestion
+global_route -end_incremental -allow_congestion -congestion_report_file $congestion
+set overflow_after 0
+if {[file exists $congestion] && [file size $congestion] > 0} {
+  set file [open $congestion]
+  set overflow_after [regexp -all {violation type} [read $file]]
+  close $file
+  puts "GLOBAL ROUTE OVERFLOW AFTER SECOND REPAIR: $overflow_after congested edges remain"
+}
+if {![grt::have_routes]} { error "global route left no routes after the second repair" }
 estimate_parasitics -global_routing
 report_worst_slack -max
 report_worst_slack -min

@@ -839,3 +839,13 @@ says otherwise. A record of each run is in the file named in the last column.
      - \-
      - distance 539.7 um at global route
      - regfile_floorplan.rst
+   * - t7
+     - f6e2a94 with a second setup repair
+     - global route, 7 threads
+     - +0.02 (global route)
+     - 0.00
+     - +0.08
+     - 1 edge
+     - \-
+     - distance 539.7 um at global route
+     - regfile_floorplan.rst

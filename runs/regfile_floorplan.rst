@@ -485,3 +485,40 @@ flow's own and rebuilt its stages from the floorplan on with an older
 checkout's scripts before it was stopped. The global route database
 measured above was written before that and was not touched; the check was
 then run by calling OpenROAD on the script directly.
+
+Second setup repair at global route
+-----------------------------------
+
+Trial t7 ran the global route stage again on t6's tree database, 7 threads,
+with a second setup repair after the incremental route: sizing and pin
+swaps only, on the new route's parasitics, aimed 0.2 ns past the target,
+then legalisation and another incremental route. The first repair's
+figures were again those of t6.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - figure on the global route estimate
+     - t6
+     - t7
+   * - after the first repair and its route
+     - -0.561 ns, TNS -8.60 ns
+     - -0.56 ns, TNS -8.60 ns
+   * - second repair
+     - not run
+     - 40 cells sized up, 17 pin swaps, +0.009 ns at its end
+   * - after the second route
+     - \-
+     - +0.02 ns, TNS 0.00 ns, hold +0.08 ns
+   * - congested edges left
+     - 1
+     - 1
+   * - distance check
+     - 539.7 um
+     - 539.7 um
+
+The flow takes the second repair in. Global route still ends with one
+congested edge, against the bar of none. Neither trial went on to detailed
+routing, so the routed setup, the ECO rounds, sign-off and the own checks
+of this flow are not known.
