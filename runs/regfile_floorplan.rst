@@ -400,8 +400,9 @@ routing):
      - read 500 hold endpoints, 55 setup path pins, 1 weak gate (that
        ``nor2_1``, sized to ``nor2_2``), 31 slow drivers and 12 unbuffered
        ports; 560 cells changed and 552 wires removed; its detailed route
-       read 6,738, 3,197, 2,921 and 1,514 violations after its first four
-       passes, about 6 minutes each
+       read 6,738, 3,197, 2,921, 1,514, 1,008, 622, 534, 400, 359, 288, 173,
+       86, 42, 14, 8 and 8 violations after its sixteen passes (23:25 to
+       00:33), when the run was stopped
 
 On ``route.odb`` the 389 held side nets carry at most four loads (one
 diode among them), so design review L4's bound holds there; sign-off's
@@ -430,8 +431,9 @@ free. The floorplan check at placement had read 572.28 um. The guard moves
 only the buffers behind the read select and route registers, not those on
 a class word, so nothing brought it back.
 
-The run cannot reach sign-off in the time left to it, so it ends with the
-first ECO round unfinished. The next attempt has to keep a class word's
+The run could not have reached sign-off in the time left to it, and its
+routed database already failed the distance check, so it was stopped in the
+first ECO round. The next attempt has to keep a class word's
 buffers within the box of their driver and loads, or keep room for them
 near the select boxes, which stood at 87% (east) and 83% (west) beside the
 operand registers in trial t3, and then route, run both ECO rounds, sign
