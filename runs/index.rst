@@ -849,3 +849,13 @@ says otherwise. A record of each run is in the file named in the last column.
      - \-
      - distance 539.7 um at global route
      - regfile_floorplan.rst
+   * - rel15-12
+     - 9a2d15d
+     - global route, 8 threads
+     - +0.02 (global route)
+     - 0.00
+     - +0.08
+     - 1 edge
+     - \-
+     - 54.3% placed; distance 539.7 um at global route
+     - regfile_floorplan.rst

@@ -524,3 +524,41 @@ The flow takes the second repair in. Global route still ends with one
 congested edge, against the bar of none. Neither trial went on to detailed
 routing, so the routed setup, the ECO rounds, sign-off and the own checks
 of this flow are not known.
+
+Run rel15-12
+------------
+
+Run rel15-12 ran ``make route-global`` on commit 9a2d15d from a clean
+checkout with an empty build folder and an empty ``HOME``, on 8 threads,
+to judge the flow with the class words held and the second setup repair
+at global route before a full run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - stage
+     - figures
+   * - placement
+     - WNS -0.021 ns, TNS -0.057 ns, 5 endpoints; 70,601 cells, 54.3%;
+       389 side and 930 rectangle buffers
+   * - tree
+     - 174 class word nets held and released
+   * - global route
+     - no overflow before the repairs; -0.56 ns and one congested edge
+       after the first repair and its route; +0.02 ns, TNS 0.00 ns, hold
+       +0.08 ns and one congested edge after the second
+   * - distance check on ``route_global.odb``
+     - 539.7 um, pass
+
+.. code-block:: none
+
+   from entry_q      worst  534.9 um,     0 paths from    0 flops over 600 um
+   from read_route   worst  350.1 um,     0 paths from    0 flops over 600 um
+   from read_select  worst  539.7 um,     0 paths from    0 flops over 600 um
+   worst register file to operand extent: 539.7 um (limit 600 um), 23 s
+   DISTANCE PASS
+
+The figures at global route equal trial t7's. The run stopped there, by its
+target, so detailed routing, the ECO rounds, sign-off and the own checks of
+this flow have not run.
