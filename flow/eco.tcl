@@ -289,6 +289,7 @@ write_db $flow_build/$eco_out.odb
 write_def $flow_build/$eco_out.def
 
 # TIMING AFTER THE ROUND
+net_instance_name_clash $block
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 adjust_rc -cc_factor 1.12 -gndc_factor 1.12

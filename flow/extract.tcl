@@ -1,5 +1,6 @@
 source [file join [file dirname [info script]] settings.tcl]
 read_db $::env(EXTRACT_ODB)
+net_instance_name_clash [ord::get_db_block]
 
 # The platform's rules are nominal. Sign-off scales their capacitance by 1.12 at the slow corner and by 0.88 at the
 # fast one, and so do these files.

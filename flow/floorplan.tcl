@@ -393,7 +393,7 @@ foreach entry $fanout_nets {
       set boxes [lmap box_name $chunk_boxes {regexp {_(b\d+)_group$} $box_name -> box; set box}]
       set name u_regfile/fanout_${net_name}_${side}_[join $boxes {}]
       set buffer [odb::dbInst_create $block $side_master $name]
-      set side_net [odb::dbNet_create $block $name]
+      set side_net [odb::dbNet_create $block ${name}_net]
       [$buffer findITerm A] connect $net
       [$buffer findITerm X] connect $side_net
       lappend side_nets $side_net
@@ -402,7 +402,7 @@ foreach entry $fanout_nets {
       foreach box_name $chunk_boxes box $boxes {
         set box_group [$block findGroup $box_name]
         set box_buffer [odb::dbInst_create $block $box_master ${name}_$box]
-        set box_net [odb::dbNet_create $block ${name}_$box]
+        set box_net [odb::dbNet_create $block ${name}_${box}_net]
         [$box_buffer findITerm A] connect $side_net
         [$box_buffer findITerm X] connect $box_net
         foreach term [dict get $by_box $box_name] {
@@ -570,5 +570,6 @@ foreach inst [$block getInsts] {
   incr cells
 }
 puts "input region: $cells cells"
+net_instance_name_clash $block
 
 write_db $flow_build/floorplan.odb

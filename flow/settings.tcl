@@ -287,6 +287,19 @@ proc path_reach {load buffer root centre_x centre_y limits} {
   return [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
 }
 
+# A net must not share an instance's name. A SPEF reader takes a net's internal nodes (name:index) for pins of the
+# instance of that name (STA-1652, pin not found), and the net's parasitic network breaks. In run rel15-13 the 1,319
+# read select side and rectangle nets carried their buffers' names, and the ECO round read their timing so.
+proc net_instance_name_clash {block} {
+  set names [dict create]
+  foreach inst [$block getInsts] { dict set names [$inst getName] 1 }
+  set clashes [lmap net [$block getNets] {expr {[dict exists $names [$net getName]] ? [$net getName] : [continue]}}]
+  if {[llength $clashes]} {
+    error "[llength $clashes] nets share an instance's name, which a SPEF file cannot tell apart; the first is [lindex $clashes 0]"
+  }
+  puts "names: no net shares an instance's name"
+}
+
 # A cell moved into a region joins it, or the legaliser would move it out again, up to hundreds of microns.
 proc region_at {block x y} {
   foreach region [$block getRegions] {
