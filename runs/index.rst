@@ -859,3 +859,13 @@ says otherwise. A record of each run is in the file named in the last column.
      - \-
      - 54.3% placed; distance 539.7 um at global route
      - regfile_floorplan.rst
+   * - rel15-13
+     - 0f4f56d, from rel15-12's build folder
+     - first ECO round, stopped
+     - -0.02 (extracted, side and rectangle nets' parasitics broken)
+     - -0.02
+     - +0.03
+     - 1 edge
+     - 0
+     - routed in 53 min; stopped for the net names
+     - regfile_floorplan.rst

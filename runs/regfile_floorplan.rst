@@ -562,3 +562,70 @@ at global route before a full run.
 The figures at global route equal trial t7's. The run stopped there, by its
 target, so detailed routing, the ECO rounds, sign-off and the own checks of
 this flow have not run.
+
+Run rel15-13
+------------
+
+Run rel15-13 went on from run rel15-12's build folder, in a clean checkout
+of commit 0f4f56d, whose commits after 9a2d15d touch no flow input (the
+content stamps rebuilt only the detailed route stage and what follows it),
+on 8 threads and with an empty ``HOME``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 14 56
+
+   * - stage
+     - ended
+     - figures
+   * - detailed route
+     - 02:21
+     - 30,892 violations after the first pass, 0 after about the tenth
+       (report of the tenth pass at 02:06); then no antenna violation
+       (``antenna.rpt`` empty); 53 min from 01:28 with the antenna check,
+       against 1 h 42 min in rel15-11
+   * - extraction of ``route.odb``
+     - 02:21
+     - the ECO round's reading of it: setup -0.02 ns, TNS -0.02 ns, hold
+       +0.03 ns, but see below
+   * - first ECO round
+     - stopped
+     - read 500 hold endpoints, 55 setup path pins, no weak gate, 31 slow
+       drivers and 12 unbuffered ports; stopped in its detailed route's pin
+       access
+
+The ECO round's reading of the extraction warned with STA-1652 (``pin
+u_regfile/fanout_..._east_b3b4:28 not found``) over a thousand times. Since
+commit fcabced each read select side and rectangle net had been created
+with the name of the buffer that drives it, and a SPEF reader takes a
+name with an index behind it (``name:28``) as a pin of the instance of
+that name before it tries the net of that name. Every internal node of
+those 1,319 nets (389 side and 930 rectangle nets) was dropped, so their
+parasitic networks were broken in every reading of a routed extraction
+since: rel15-10's and rel15-11's routed figures in this record, and
+rel15-13's above, all rest on it, and the read select paths' routed timing
+is not known from them. The estimates at placement and global route do not
+read a SPEF file and are not touched. Release 1.4 is older than fcabced
+and had no such nets.
+
+Commit 0535311 names those nets with a ``_net`` suffix, and the floorplan,
+the extraction and the ECO round now stop on any net that shares an
+instance's name (procedure ``net_instance_name_clash`` in the flow's
+settings). On ``route.odb`` of rel15-13 the check stops with 1,319 nets
+named as instances, the first ``u_regfile/fanout_u_regfile_read_select[29]_west_b3b4_b3``.
+The run was stopped, and run rel15-14 starts again from an empty build
+folder on that commit.
+
+Two probes ran beside it, on 3 and 4 threads, to see whether the ECO round
+could undo the register file distance, since the class words are held from
+repair until the ECO round and it buffers a slow one at its driver. The
+ECO round's edits up to its legalisation ran on rel15-12's global route
+database, with the slow drivers read off the global route estimate (20,
+among them the class words 7, 26, 44, 85 and 105, whose ``nand4_1``
+drivers read 2.2 to 3.2 ns of slew) and the edits timed on the placement
+estimate. The legaliser moved no new cell more than 100 um (40 of 521 more
+than 50 um; the most, 96.977 um, a hold delay cell in the input FIFO), and
+the distance check on that database read 539.7 um, the same as before the
+round. The same edits on rel15-11's routed database moved none more than
+100 um either. Both probes stand in for the ECO round and are not its
+result.
