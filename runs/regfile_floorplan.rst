@@ -629,3 +629,74 @@ the distance check on that database read 539.7 um, the same as before the
 round. The same edits on rel15-11's routed database moved none more than
 100 um either. Both probes stand in for the ECO round and are not its
 result.
+
+Run rel15-14
+------------
+
+Run rel15-14 ran ``make views`` on commit 0535311 from a clean checkout
+with an empty build folder and an empty ``HOME``, on 8 threads, from 02:23
+on 24 December. The net names changed the order in which placement met the
+cells, so its figures differ a little from rel15-12's.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 14 56
+
+   * - stage
+     - ended
+     - figures
+   * - synthesis to placement
+     - 02:27
+     - WNS -0.238 ns, TNS -0.238 ns, 2 endpoints (the worst from
+       ``u_sequencer/phase[0]`` to ``u_txp_buffer/in_use``); 70,699 cells,
+       54.3%; no net named as an instance
+   * - tree
+     - 02:31
+     - 174 class word nets held and released
+   * - global route
+     - 02:39
+     - no overflow before the repairs (29.65% of the resources used);
+       -1.52 ns after the first repair and its route, -0.01 ns, TNS
+       -0.01 ns, hold +0.01 ns and one congested edge after the second
+   * - detailed route
+     - 03:52
+     - 30,728 violations after the first pass, 0 after the main passes;
+       two antenna rounds (74 diodes, then 1), each routed to 0
+   * - extraction of ``route.odb``
+     - 03:53
+     - no STA-1652 warning; setup +0.07 ns, TNS 0.00 ns, hold -0.05 ns
+   * - first ECO round
+     - 05:22
+     - 500 hold endpoints, no setup path pin under +0.05 ns, 19 slow
+       drivers (the class words 26, 29, 44, 105, 107 and 119 among them,
+       2.98 and 3.63 ns the worst) and 12 unbuffered ports; 531 cells
+       changed; its detailed route read 3,514, 1,377, 1,306, 520, 333, 262,
+       224, 188, 117, 94, 81, 74, 42, 40, 34 and 34 violations after its
+       first sixteen passes, 0 at 05:17, then one antenna round; after the
+       round +0.16 ns setup and +0.10 ns hold on its own extraction, no
+       slew or capacitance violator
+   * - clock trim
+     - 05:30
+     - 8,987 sinks from 1.717 to 2.393 ns at slow; 32 delay buffers (22
+       stages at 20 node inputs, 10 at sink pins), predicted 1.878 to
+       2.393 ns, a skew of 0.515 ns on the round's extraction
+   * - second ECO round
+     - running
+     - before it +0.23 ns setup and -0.04 ns hold; 459 hold endpoints, no
+       other edit; 459 cells changed
+
+The distance check on ``route_global.odb`` read 541.4 um and passed, and
+on ``route.odb`` 541.4 um and passed:
+
+.. code-block:: none
+
+   from entry_q      worst  539.0 um,     0 paths from    0 flops over 600 um
+   from read_route   worst  359.2 um,     0 paths from    0 flops over 600 um
+   from read_select  worst  541.4 um,     0 paths from    0 flops over 600 um
+   worst register file to operand extent: 541.4 um (limit 600 um), 27 s
+   DISTANCE PASS
+
+Sign-off's ``rtl``, ``equiv``, ``structure``, ``crossings`` (one run, 4
+jobs) and ``gatesim`` (24 of 24, 1,198 s) ran early on the netlist of
+``route.odb``, in a scratch checkout whose ``final.odb`` pointed at it, and
+passed; they are not sign-off of the final database.
