@@ -630,19 +630,25 @@ run.
        database, below the ECO round's 1.5 ns and the Liberty limit of
        2.507 ns, and the read paths through them had +3.18 ns or more.
      - The specification and the flow's comment say so.
-     - Sign-off's slew check on the next final database.
+     - Sign-off's slew check on the next final database. On run
+       rel15-14's routed extraction six class words read 1.55 to 3.63 ns,
+       more than the tree database showed, and the first ECO round
+       buffered them; sign-off's electrical check passed on its final
+       database (19 of 19 items).
    * - M2
      - none
      - Hold repair skips only a held net on a path and repairs elsewhere;
        hold through the class words read +0.262 ns or more.
      - None needed.
-     - Sign-off's hold check on the next final database.
+     - Sign-off's hold check on the next final database: passed in run
+       rel15-14 (``slack``, 39 of 39 items).
    * - M3
      - minor
      - The class word match failed only when it found no net, so a
        renamed bit would go unheld without notice.
      - The flow stops unless it finds exactly 128 class word nets.
-     - Trial t6's tree stage held 174 nets from 128 roots.
+     - Trial t6's tree stage held 174 nets from 128 roots, and so did
+       runs rel15-12 and rel15-14.
    * - M4
      - minor
      - Antenna repair may put up to ten diodes on one gate, and five stages
@@ -650,7 +656,10 @@ run.
        fanout 8 with two diodes at each. No stage counted this.
      - Each antenna repair now reports a held net with more than 8 loads.
      - On run rel15-11's routed database the 389 side nets carry four
-       loads at most. Sign-off's fanout check on the next final database.
+       loads at most. On run rel15-14's final database the 389 side nets
+       are held and carry one to four loads (14, 208, 166 and 1 nets), no
+       antenna repair reported a held net over 8 loads, and sign-off's
+       electrical check, which holds the fanout limit, passed.
    * - M5
      - minor
      - The ECO round's slow-driver buffering skips held cells but not held
@@ -658,7 +667,9 @@ run.
        handling of a held net was not checked. Side net slew read about
        0.17 ns.
      - The round reports a slow held net and leaves it.
-     - The ECO round's list of slow drivers against the held nets.
+     - The ECO round's list of slow drivers against the held nets. In
+       run rel15-14 neither ECO round found a slow held net, so the report
+       has not yet been seen.
    * - M6
      - minor
      - The ECO round reads its hold endpoints before its edits, and a gate
@@ -668,13 +679,16 @@ run.
      - A gate with less than 0.27 ns of hold slack at its output keeps its
        size.
      - Sign-off's hold check. In run rel15-11 the one sized gate fed
-       endpoints with +0.36 ns hold at fast.
+       endpoints with +0.36 ns hold at fast. In run rel15-14 neither ECO
+       round read a setup path pin under its target, so no gate was sized
+       and the rule did not act; sign-off's hold check passed.
    * - M7
      - minor
      - The 0.5 ns margin cost +0.1% area in trial t3 and +0.3% in t4, on
        paths other than the read paths.
      - None needed.
-     - The utilization check on the next final database.
+     - The utilization check on the next final database: 54.3% in run
+       rel15-14, within 50% +- 8.
    * - M8
      - none
      - The grouping makes no rectangle buffer without loads, splits five

@@ -5,11 +5,11 @@ Fescue-RDP is delivered as one hard macro, ``fescue_rdp``, for the southwest
 corner of the SoC beside the RF front end and decimator. This note lists what
 the chip needs to know to place it, connect it, clock it and time it.
 
-The figures come from run release-1.4, ``make views`` and ``make signoff``
-from a clean checkout: the flow of commit dafd456, the views and sign-off
-of commit c0d9f52, release 1.4, whose views stand at tag ``v1.4``
-(``runs/release_1.4.rst``), except where a figure names another run. The
-block is not signed off: its clock skew misses the project's own limit
+The figures come from run rel15-14, ``make views`` and ``make signoff``
+from a clean checkout: the flow of commit 0535311, the views and sign-off
+of commit 20a071b, release 1.5, whose views stand at tag ``v1.5``
+(``runs/release_1.5.rst``), except where a figure names another run. The
+block is signed off: SIGNOFF PASS and every own check passing
 (``README.rst``). The clock insertion and port timing tables are generated
 from ``views/`` by ``doc/gen_integration_tables.py``.
 
@@ -132,16 +132,17 @@ Supplies and power grid
   block; the block's TopMetal1 straps are the only TopMetal1 shapes, and the
   LEF obstructs TopMetal1 between them.
 * The static drop limit inside the block is 3% on each rail; the chip's own
-  drop to the straps comes on top of it. Sign-off measured 0.13% on VDD and
-  0.09% on VSS in release-1.4 with every strap as a source, so the block
+  drop to the straps comes on top of it. Sign-off measured 0.10% on VDD and
+  0.09% on VSS in release-1.5 (run rel15-14) with every strap as a source, so the block
   uses about a twenty-fifth of its share. With the chip's real feed
   points, only through the TopMetal2 crossings, the block's drop will be
   somewhat higher; that was not analysed here.
-* Workload power 46.9 mW at the typical corner (sign-off's power check,
-  release-1.4). Of release-1.0's 46.8 mW, the clock buffers and clock gates
+* Workload power 47.2 mW at the typical corner (sign-off's power check,
+  release-1.5; 17.5 mW of it in the clock network by the check's own
+  split). Of release-1.0's 46.8 mW, the clock buffers and clock gates
   took 17.2 mW, the registers 19.6 mW, the SRAMs 0.22 mW and leakage
   0.02 mW (summed by cell from the check's instance list); that split was
-  not summed again for release-1.4.
+  not summed again since.
 
 Clocks
 ------
@@ -150,13 +151,13 @@ Clocks
    :end-before: .. port-timing
 
 The core clock's mean register arrival, to which the port budgets count, from
-the views of release-1.4 (``fescue_rdp_interface.sdc``): 1.837 ns at slow, 1.204 ns at typ and 0.844 ns at fast (``ctrl_clk``: 0.381, 0.249 and 0.177 ns).
+the views of release-1.5 (``fescue_rdp_interface.sdc``): 1.845 ns at slow, 1.213 ns at typ and 0.854 ns at fast (``ctrl_clk``: 0.385, 0.252 and 0.179 ns).
 
 The minimum includes the SRAM clock pins, which the tree clocks ahead of the
 registers on purpose (specification, Memories). The own clock check gave
-2.477 ns insertion and 0.744 ns skew at slow on release-1.4's database,
-against the caps of 2.7 ns and 0.6 ns, which misses the skew cap
-(``signoff/pending``).
+2.403 ns insertion and 0.586 ns skew at slow on release-1.5's database,
+against the caps of 2.7 ns and 0.6 ns (release 1.4: 2.477 ns and 0.744 ns,
+which missed the skew cap).
 
 * ``core_clk``, 120 MHz (8.33 ns), from the clock generator beside the front
   end. The sample port has 40% of the period, 3.332 ns, counted from the
@@ -242,9 +243,9 @@ The interface note defines them; the chip must keep to them:
 Scan
 ----
 
-Eleven chains, 9,060 flops, shifted with ``scan_en`` and ``scan_mode`` high
+Eleven chains, 9,061 flops, shifted with ``scan_en`` and ``scan_mode`` high
 and both clocks at 40 ns (25 MHz), each on the rising edge of its clock
-(``fescue_rdp_scan_chains.txt``, from the stitch stage of release-1.4):
+(``fescue_rdp_scan_chains.txt``, from the stitch stage of release-1.5):
 
 .. list-table::
    :header-rows: 1
@@ -257,13 +258,13 @@ and both clocks at 40 ns (25 MHz), each on the rising edge of its clock
    * - 0 to 9
      - ``core_clk``
      - ``scan_in[k]`` to ``scan_out[k]``
-     - 897 (chains 0 and 5) or 898 flops
+     - 897 (chain 0) or 898 flops
    * - 10
      - ``ctrl_clk``
      - ``scan_in[10]`` to ``scan_out[10]``
      - 82 flops
 
-Every chain shifted on the final netlist of release-1.4 (own scan shift
+Every chain shifted on the final netlist of release-1.5 (own scan shift
 check).
 The scan ports are on the west edge beside ``core_clk``.
 
@@ -295,7 +296,5 @@ What was not checked at block level
   every strap), dynamic drop, and electromigration at the straps' vias.
 * Antennas on chip wires into the block's pins beyond the pins' gate areas
   in the LEF; DRC and LVS of the block inside the chip.
-* The block itself is not signed off: sign-off passed, and the clock skew
-  misses (``signoff/pending``).
-* ``views/`` holds the views of release 1.4: any later database needs
+* ``views/`` holds the views of release 1.5: any later database needs
   ``make views``, ``make views-commit`` and the table generator again.

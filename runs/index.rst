@@ -869,3 +869,13 @@ says otherwise. A record of each run is in the file named in the last column.
      - 0
      - routed in 53 min; stopped for the net names
      - regfile_floorplan.rst
+   * - rel15-14
+     - 0535311; views and sign-off 20a071b
+     - sign-off, release 1.5
+     - +0.175 (sign-off)
+     - 0.00
+     - +0.116
+     - 1 edge after repair
+     - 0
+     - 54.3% placed; distance 541.4 um; skew 0.586 ns; SIGNOFF PASS
+     - release_1.5.rst

@@ -7,7 +7,8 @@ passes both bars, and left four survivors. After the bench changes of commit
 e829f24 the same draw gives 28 of 30 and 19 of 20. With the index buffer's
 mend of commit a038a4e and the bench tests of commit 63af577, the draw again
 gives 28 of 30 and 19 of 20 (869 s on 4 threads), with the same three
-survivors.
+survivors, and so did run rel15-14's sign-off (release 1.5), which names
+mutant 102 at line 172 of the mended file.
 
 .. list-table::
    :header-rows: 1

@@ -681,9 +681,15 @@ cells, so its figures differ a little from rel15-12's.
        stages at 20 node inputs, 10 at sink pins), predicted 1.878 to
        2.393 ns, a skew of 0.515 ns on the round's extraction
    * - second ECO round
-     - running
+     - 05:48
      - before it +0.23 ns setup and -0.04 ns hold; 459 hold endpoints, no
-       other edit; 459 cells changed
+       other edit; 459 cells changed; its detailed route read 1,456, 646,
+       613, 6 and 0 violations, then one antenna round; after it +0.21 ns
+       setup and +0.10 ns hold on its own extraction, no slew or
+       capacitance violator
+   * - GDS and views
+     - 05:53
+     - \-
 
 The distance check on ``route_global.odb`` read 541.4 um and passed, and
 on ``route.odb`` 541.4 um and passed:
@@ -700,3 +706,8 @@ Sign-off's ``rtl``, ``equiv``, ``structure``, ``crossings`` (one run, 4
 jobs) and ``gatesim`` (24 of 24, 1,198 s) ran early on the netlist of
 ``route.odb``, in a scratch checkout whose ``final.odb`` pointed at it, and
 passed; they are not sign-off of the final database.
+
+Sign-off and the own checks then ran on this build and passed
+(``runs/release_1.5.rst``): SIGNOFF PASS with setup +0.175 ns and hold
++0.116 ns, the distance check at 541.4 um on ``final.odb``, and the clock
+tree at 0.586 ns skew and 2.403 ns insertion at slow.
