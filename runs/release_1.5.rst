@@ -65,9 +65,9 @@ branches), bench (16 of 16), rtl, gatesim (24 of 24), power (47.2 mW), ir
 survivors of ``runs/mutants.rst``), drc and goals. Setup +0.175 ns, hold
 +0.116 ns. ``--record`` renewed ``runs/signoff.csv`` from this run.
 
-Own checks, on the same build (``make signoff`` after sign-off; the
-clock tree figures below are from the run of its script beside sign-off,
-on the same database):
+Own checks, on the same build (``make signoff`` after sign-off, which read
+the same figures as the early runs of the scripts beside sign-off; the
+views check from ``make views-check``):
 
 .. code-block:: none
 
