@@ -94,12 +94,18 @@ Release 1.5
 
 Release 1.5 is the commit that records this run (tag ``v1.5``); its flow
 is 0535311's, and its ``views/`` hold this run's LEF and Liberty files.
-``signoff/pending`` is empty. ``signoff run --release`` was not run.
+``signoff/pending`` is empty. ``signoff run --release`` then ran on the
+same build at commit 7e6de14 (8 jobs, 35 min) and ended in SIGNOFF PASS:
+31 checks passed, ``record`` among them (19 of 19 figures within 2% of
+``runs/signoff.csv``), and frozen, levels and faults not applicable. Its
+DRC check notes that the kit's extra rules were not run for a release of
+over 10,000 cells (``excerpts/rel15-14_release.txt``).
 
 What is open
 ------------
 
 * Global route ends with one congested edge after its repairs, against the
   bar of none; detailed routing took it up.
-* ``signoff run --release``: not run.
+* The kit's extra DRC rules, which sign-off leaves out for a release of
+  over 10,000 cells, have not been run.
 * Design review K3 and K8 (``doc/design_review.rst``).
