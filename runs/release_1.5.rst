@@ -107,5 +107,6 @@ What is open
 * Global route ends with one congested edge after its repairs, against the
   bar of none; detailed routing took it up.
 * The kit's extra DRC rules, which sign-off leaves out for a release of
-  over 10,000 cells, have not been run.
+  over 10,000 cells, and metal density, which its DRC notes as not
+  checked, have not been run; the SRAMs are checked as black boxes.
 * Design review K3 and K8 (``doc/design_review.rst``).
