@@ -879,3 +879,13 @@ says otherwise. A record of each run is in the file named in the last column.
      - 0
      - 54.3% placed; distance 541.4 um; skew 0.586 ns; SIGNOFF PASS
      - release_1.5.rst
+   * - ci-8
+     - 5d87bf4
+     - CI in a clean clone with an empty HOME, on an otherwise idle machine
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - passed in 651 s; coverage 514 s
+     - \-
